@@ -32,6 +32,9 @@ read_liberty -overwrite -setattr liberty_cell -lib {*}$slow_libs
 # Elaborate with every unit kept as a module of its own
 read_slang --keep-hierarchy --ignore-assertions --top $top {*}$slang_args {*}$rtl_files
 setattr -unset init
+
+# Keep the registers of wires that the RTL marks keep, such as copies of a select, which would otherwise be merged
+setattr -set keep 1 w:* a:keep %i %ci1 t:*dff %i
 hierarchy -check -top $top
 
 # Run the generic steps on each unit, so that equal registers of different lanes stay apart

@@ -307,10 +307,12 @@ module pimd_averager (
 
   // Copies are taken as bin 0 leaves the input register, one edge after its
   // handshake, because the parser writes a setting one edge after the
-  // handshake of the packet's tlast.
+  // handshake of the packet's tlast. Each class's report limit (its level
+  // plus the threshold) is summed here once a spectrum, which keeps the adder
+  // off the bin path.
   logic [3:0]   shift_copy;
-  logic [31:0]  threshold_copy;
   logic [127:0] levels_copy;
+  logic [32:0]  limits_copy [4];
   logic         gclk_settings;
 
   pimd_clock_gate u_settings_gate (
@@ -324,12 +326,16 @@ module pimd_averager (
   always_ff @(posedge gclk_settings or negedge rst_n) begin
     if (!rst_n) begin
       shift_copy     <= 4'd4;
-      threshold_copy <= 32'hFFFF_FFFF;
       levels_copy    <= '0;
+      for (int level = 0; level < 4; level++) begin
+        limits_copy[level] <= 33'h0_FFFF_FFFF;
+      end
     end else begin
       shift_copy     <= avg_shift;
-      threshold_copy <= threshold;
       levels_copy    <= mask_levels;
+      for (int level = 0; level < 4; level++) begin
+        limits_copy[level] <= {1'b0, mask_levels[32 * level +: 32]} + {1'b0, threshold};
+      end
     end
   end
 
@@ -371,15 +377,15 @@ module pimd_averager (
 
   assign mask_class   = mask_classes[2 * stage2_bin[8:1] +: 2];
   assign mask_level   = levels_copy[32 * mask_class +: 32];
-  assign report_limit = {1'b0, mask_level} + {1'b0, threshold_copy};
+  assign report_limit = limits_copy[mask_class];
 
   // Stage 3, read data
 
   logic        updated_hit2;
   logic        stage3_end;
   logic        stage3_read;
-  logic        stage3_use_updated;
-  logic        stage3_forward;
+  (* keep *) logic [7:0] stage3_use_updated;
+  (* keep *) logic [7:0] stage3_forward;
   logic [3:0]  stage3_shift;
   logic [31:0] stage3_data;
   logic [31:0] stage3_level;
@@ -440,15 +446,15 @@ module pimd_averager (
       stage3_bin         <= 9'd0;
       stage3_end         <= 1'b0;
       stage3_read        <= 1'b0;
-      stage3_use_updated <= 1'b0;
-      stage3_forward     <= 1'b0;
+      stage3_use_updated <= 8'd0;
+      stage3_forward     <= 8'd0;
       stage3_shift       <= 4'd0;
     end else begin
       stage3_bin         <= stage2_bin;
       stage3_end         <= stage2_end;
       stage3_read        <= stage2_read;
-      stage3_use_updated <= stage3_valid ? (stage3_bin[8:1] == stage2_bin[8:1]) : updated_hit2;
-      stage3_forward     <= updated_hit2 | stage2_forward;
+      stage3_use_updated <= {8{stage3_valid ? (stage3_bin[8:1] == stage2_bin[8:1]) : updated_hit2}};
+      stage3_forward     <= {8{updated_hit2 | stage2_forward}};
       stage3_shift       <= shift_copy;
     end
   end
@@ -479,13 +485,18 @@ module pimd_averager (
   logic [31:0] high_average;
   logic [63:0] new_word;
 
+  // Each byte of the operand has its own copy of the selects, so that no
+  // select drives the whole word through a buffer tree. Synthesis keeps the
+  // copies apart.
   always_comb begin
-    if (stage3_use_updated) begin
-      operand = updated_word;
-    end else if (stage3_forward) begin
-      operand = stage3_forward_word;
-    end else begin
-      operand = read_word;
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      if (stage3_use_updated[byte_index]) begin
+        operand[8 * byte_index +: 8] = updated_word[8 * byte_index +: 8];
+      end else if (stage3_forward[byte_index]) begin
+        operand[8 * byte_index +: 8] = stage3_forward_word[8 * byte_index +: 8];
+      end else begin
+        operand[8 * byte_index +: 8] = read_word[8 * byte_index +: 8];
+      end
     end
   end
 
@@ -930,7 +941,7 @@ module pimd_averager (
                && older_address != stage3_bin[8:1]));
 
   missing_source: assert property (@(posedge clk) disable iff (!rst_n)
-    stall || !(stage3_valid && !stage3_use_updated && !stage3_forward && !stage3_read));
+    stall || !(stage3_valid && !stage3_use_updated[0] && !stage3_forward[0] && !stage3_read));
 
   error_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     stall || !(error_raise && error_valid[2] && !spectrum_error_grant));
