@@ -13,6 +13,15 @@ set_dont_use $place_dont_use
 lassign $signal_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
+# Take the tree's non-default rules off its nets, because repair under incremental global routing
+# underflows an edge's usage on them (GRT-0228)
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Derate the routing layers. Metal2 carries most of the cells' pin access, so it is kept the emptiest to keep
 # detailed routing short.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
