@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 COMMON := flow/settings.tcl flow/open.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
-.PHONY: synth floorplan scan place cts route finish views check-floorplan check-floorplan-test clean FORCE
+.PHONY: synth floorplan scan place cts route finish views signoff check-floorplan check-floorplan-test clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -96,6 +96,12 @@ $(BUILD)/views/pimd.lef: $(STAMPS)/views.hash
 	$(call run,views_slow,env VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call run,views_fast,env VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 	@grep -h "^views:" $(LOGS)/views_slow.log $(LOGS)/views_fast.log
+
+# Rebuild every result to GDS and views, then run the sign-off command and the project's own checks
+signoff: $(BUILD)/final.gds $(BUILD)/views/pimd.lef
+	bash scripts/signoff.sh
+
+include scripts/checks.mk
 
 # Hold the placed design and the settings to the floorplan and scan targets
 check-floorplan: $(BUILD)/place.odb

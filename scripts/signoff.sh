@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Sign-off run
+set -uo pipefail
+export TMPDIR=/tmp
+
+report=build/pimd/reports/own_checks.txt
+mkdir -p build/pimd/reports build/pimd/logs
+: > "$report"
+
+# Run the sign-off command on the final database, at every corner and in every mode
+echo "== signoff run signoff/pimd.toml"
+signoff run signoff/pimd.toml -j "${SIGNOFF_JOBS:-8}" 2>&1 | tee build/pimd/logs/signoff.log
+verdict=$(tail -1 build/pimd/logs/signoff.log)
+
+# Run the project's own checks, each to the end, and note its verdict
+run_check() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" > "build/pimd/logs/$name.log" 2>&1; then
+    echo "$name PASS" | tee -a "$report"
+  else
+    echo "$name FAIL" | tee -a "$report"
+  fi
+  tail -20 "build/pimd/logs/$name.log"
+}
+openroad_script="openroad -no_init -exit"
+run_check scan_shift make scan-sim
+run_check four_state make xsim
+run_check gated_share $openroad_script scripts/gated_share.tcl
+run_check clock_skew $openroad_script scripts/clock_skew.tcl
+run_check utilization $openroad_script scripts/utilization.tcl
+run_check stall_paths $openroad_script scripts/stall_report.tcl
+
+# An own check that fails must stand in signoff/pending under its name
+failures=0
+while read -r name result; do
+  if [ "$result" = FAIL ]; then
+    if grep -qs "^$name[[:space:]]" signoff/pending; then
+      echo "signoff: $name fails and is listed in signoff/pending"
+    else
+      echo "signoff: $name fails and is not listed"
+      failures=$((failures + 1))
+    fi
+  fi
+done < "$report"
+
+echo "signoff: $verdict"
+case "$verdict" in
+  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+  *) failures=$((failures + 1)) ;;
+esac
+if [ "$failures" -ne 0 ]; then
+  echo "signoff: FAILED, $failures open items are not listed"
+  exit 1
+fi
+echo "signoff: every miss is listed"
