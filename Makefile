@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 COMMON := flow/settings.tcl flow/open.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
-.PHONY: synth floorplan scan place cts route finish views signoff check-floorplan check-floorplan-test clean FORCE
+.PHONY: synth floorplan scan place cts route finish eco views signoff check-floorplan check-floorplan-test clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -22,6 +22,7 @@ scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
 views: $(BUILD)/views/pimd.lef
 
@@ -81,7 +82,14 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 	@cat $(BUILD)/reports/route_repaired_slack.txt
 
-$(STAMPS)/finish.hash: $(BUILD)/route.odb FORCE
+$(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$@,$< flow/eco.tcl flow/extract.tcl flow/checks.tcl $(COMMON))
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.hash
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD)/reports/eco_extracted_slack.txt $(BUILD)/reports/eco_slack.txt
+
+$(STAMPS)/finish.hash: $(BUILD)/eco.odb FORCE
 	$(call stamp,$@,$< flow/finish.tcl flow/checks.tcl flow/settings.tcl flow/open.tcl)
 
 $(BUILD)/final.gds: $(STAMPS)/finish.hash

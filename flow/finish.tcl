@@ -1,7 +1,7 @@
 # Fill and stream out
 
 source flow/open.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # Fill the rows with plain fill cells, because the kit's decap cells break its Metal1 spacing rule
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

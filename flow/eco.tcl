@@ -1,0 +1,175 @@
+# Timing repair on the routed design
+
+source flow/open.tcl
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
+  namespace eval ::clock_arrival { set referenced {} }
+  read_mode_sdc $mode $sdc
+}
+source $rc_script
+source flow/checks.tcl
+set_dont_use $place_dont_use
+lassign $signal_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Extract the routed wires in a session of its own, because extraction rewrites the router's patches, which
+# detailed routing then reads as diagonal wires (DRT-1010). Nets that repair changes fall back to the
+# placement estimate.
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+exec env EXTRACT_DB=$build_dir/route.odb EXTRACT_PREFIX=$eco_dir/pimd_route \
+  openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+estimate_parasitics -placement
+foreach mode {func shift} {
+  read_spef -corner ${mode}_slow $eco_dir/pimd_route_slow.spef
+  read_spef -corner ${mode}_fast $eco_dir/pimd_route_fast.spef
+}
+report_slack eco_extracted
+tee -file $report_dir/eco_extracted_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# List each net's pins with their cells and places, so that the nets that repair touches can be found
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set list {}
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      lappend list [$inst getName]/[[$pin getMTerm] getName]/[[$inst getMaster] getName]/[join [$inst getLocation] ,]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# Repair slew, capacitance, setup and hold with small margins, and reroute only what changed
+set before [net_pins]
+global_route -start_incremental
+
+# Split each clock net that drives more sinks than the kit's fanout limit of 8. The tree builder leaves a few
+# small gated nets on one buffer.
+set clock_fanout 8
+set clock_buffer sg13g2_buf_4
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend loads [list $x $y $pin]
+    }
+  }
+  if {[llength $loads] <= $clock_fanout} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($clock_fanout)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set name [regsub -all {\W} [$net getName] _]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set pins [lmap load $members { lindex $load 2 }]
+    set pin_names [lmap pin $pins { string cat [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin_names] \
+      -buffer_name ${name}_split_$group -net_name ${name}_split_$group
+    [[lindex $pins 0] getNet] setSigType CLOCK
+    incr split
+  }
+  puts "eco: clock net [$net getName] with [llength $loads] sinks split in $groups"
+}
+if {$split} {
+  detailed_placement
+}
+repair_design -slew_margin 5 -cap_margin 5
+
+# Buffer each SRAM output that still drives more than its Liberty limit, at the macro's pin, because repair
+# leaves nets from macros alone
+set output_buffer sg13g2_buf_4
+tee -variable violators {report_check_types -max_capacitance -violators}
+set buffered {}
+foreach {match inst_name pin_name} [regexp -all -inline -line {^(\S+)/(A_DOUT\[\d+\])\s} $violators] {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock] || "$inst_name/$pin_name" in $buffered} {
+    continue
+  }
+  lappend buffered $inst_name/$pin_name
+  set pin [$inst findITerm $pin_name]
+  set net [$pin getNet]
+  set name [regsub -all {\W} $inst_name/$pin_name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $output_buffer] ${name}_buffer]
+  set output [odb::dbNet_create $block ${name}_buffered]
+  foreach load [$net getITerms] {
+    if {$load ne $pin} {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set box [$pin getBBox]
+  set macro_box [$inst getBBox]
+  set gap [ord::microns_to_dbu 2.0]
+  if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
+    set y [expr {[$macro_box yMin] - $gap - [[$buffer getMaster] getHeight]}]
+  } else {
+    set y [expr {[$macro_box yMax] + $gap}]
+  }
+  $buffer setLocation [$box xMin] $y
+  $buffer setPlacementStatus PLACED
+}
+puts "eco: [llength $buffered] SRAM outputs buffered at the macro"
+if {[llength $buffered]} {
+  global_connect
+  detailed_placement
+}
+repair_timing -setup -setup_margin 0.02 -skip_buffering
+repair_timing -hold -hold_margin 0.02
+detailed_placement
+set after [net_pins]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets changed by repair"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_connect
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# Repair the antennas that the new wires break
+set diode_cell sg13g2_antennanp
+set round 0
+while {[check_antennas -report_file $report_dir/eco_antennas.txt] && $round < 3} {
+  incr round
+  repair_antennas $diode_cell -iterations 1 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+
+# Report the repaired design from a fresh extraction
+write_db $build_dir/eco.odb
+exec env EXTRACT_DB=$build_dir/eco.odb EXTRACT_PREFIX=$eco_dir/pimd_eco \
+  openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+foreach mode {func shift} {
+  read_spef -corner ${mode}_slow $eco_dir/pimd_eco_slow.spef
+  read_spef -corner ${mode}_fast $eco_dir/pimd_eco_fast.spef
+}
+report_slack eco
+tee -file $report_dir/eco_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report_dir/eco_area.txt {report_design_area}
