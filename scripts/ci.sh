@@ -27,6 +27,12 @@ echo "== floorplan check"
 make check-floorplan
 make check-floorplan-test
 
+# Simulate the RTL in four states, and the chains of the placed netlist, each with its bad inputs
+echo "== four-state simulation"
+make xsim xsim-test
+echo "== scan shift simulation on the placed database"
+make scan-sim scan-sim-test SCAN_DB=build/pimd/place.odb
+
 # Judge constraints on the placed database
 echo "== sign-off early checks"
 if ! signoff run signoff/pimd.toml --early build/pimd/place.odb --out build/signoff/ci-early; then
