@@ -133,7 +133,7 @@ if {[llength $buffered]} {
   detailed_placement
 }
 repair_timing -setup -setup_margin 0.02 -skip_buffering
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 set after [net_pins]
 set changed 0

@@ -27,7 +27,7 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 
 # Extract parasitics, scaled to the corner's interconnect
-set rc_scale [dict get {slow 1.11 fast 0.89} $corner]
+set rc_scale [dict get {slow 1.12 fast 0.88} $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
