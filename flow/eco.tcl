@@ -87,6 +87,32 @@ foreach net [$block getNets] {
   }
   puts "eco: clock net [$net getName] with [llength $loads] sinks split in $groups"
 }
+
+# Give each register that lies far from its clock buffer a buffer of its own beside it. The tree builder hangs
+# the few free registers at the ports on one buffer across the die, and their clock pins' slew breaks the limit.
+set sink_reach [ord::microns_to_dbu 300.0]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isOutputSignal] || ![[$inst getMaster] isSequential] || [string match *gcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $sink_reach} {
+      set name [regsub -all {\W} [$inst getName] _]_clock
+      insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/[[$pin getMTerm] getName]] \
+        -buffer_name $name -net_name $name
+      [$pin getNet] setSigType CLOCK
+      [[[$pin getNet] getFirstOutput] getInst] setLocation $x [expr {$y + [[$inst getMaster] getHeight]}]
+      incr split
+      puts "eco: [$inst getName] gets a clock buffer of its own"
+    }
+  }
+}
 if {$split} {
   detailed_placement
 }
