@@ -30,10 +30,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core in whole rows and sites
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# Take the frozen core outline, or size the core in whole rows and sites from the synthesized area
+if {[llength $core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+  set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+}
 lassign $core_margin core_x0 core_y0
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]

@@ -44,6 +44,9 @@ set synth_dont_use {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg
 # Floorplan
 set core_utilization 0.53
 set core_aspect 1.6
+
+# Core outline in um, fixed at RTL freeze (run r06). The core is no longer sized from the synthesized area.
+set core_size {1880.64 1171.80}
 set core_margin {10.08 11.34}
 set row_height 3.78
 set site_width 0.48
