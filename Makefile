@@ -85,9 +85,13 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,$@,$< flow/eco.tcl flow/extract.tcl flow/checks.tcl $(COMMON))
 
+# Repair the routed design in two rounds, the second from the first round's extraction
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
-	@cat $(BUILD)/reports/eco_extracted_slack.txt $(BUILD)/reports/eco_slack.txt
+	$(call run,eco_1,env ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD)/reports/eco_1_extracted_slack.txt $(BUILD)/reports/eco_1_slack.txt
+	$(call run,eco_2,env ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD)/reports/eco_2_slack.txt
+	cp $(BUILD)/eco_2.odb $@
 
 $(STAMPS)/finish.hash: $(BUILD)/eco.odb FORCE
 	$(call stamp,$@,$< flow/finish.tcl flow/checks.tcl flow/settings.tcl flow/open.tcl)

@@ -1,7 +1,13 @@
 # Timing repair on the routed design
 
 source flow/open.tcl
-read_db $build_dir/route.odb
+
+# Start the first round from the routed database and the second from the first round's, because nets that
+# repair changes are estimated from placement and move again once routed
+set eco_round $::env(ECO_ROUND)
+set start [dict get {1 route 2 eco_1} $eco_round]
+set stage eco_$eco_round
+read_db $build_dir/$start.odb
 set ::clock_tree_built 1
 foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
   namespace eval ::clock_arrival { set referenced {} }
@@ -22,15 +28,15 @@ set block [ord::get_db_block]
 # placement estimate.
 set eco_dir $build_dir/eco
 file mkdir $eco_dir
-exec env EXTRACT_DB=$build_dir/route.odb EXTRACT_PREFIX=$eco_dir/pimd_route \
+exec env EXTRACT_DB=$build_dir/$start.odb EXTRACT_PREFIX=$eco_dir/pimd_$start \
   openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
 foreach mode {func shift} {
-  read_spef -corner ${mode}_slow $eco_dir/pimd_route_slow.spef
-  read_spef -corner ${mode}_fast $eco_dir/pimd_route_fast.spef
+  read_spef -corner ${mode}_slow $eco_dir/pimd_${start}_slow.spef
+  read_spef -corner ${mode}_fast $eco_dir/pimd_${start}_fast.spef
 }
-report_slack eco_extracted
-tee -file $report_dir/eco_extracted_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_slack ${stage}_extracted
+tee -file $report_dir/${stage}_extracted_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # List each net's pins with their cells and places, so that the nets that repair touches can be found
 proc net_pins {} {
@@ -88,8 +94,9 @@ foreach net [$block getNets] {
   puts "eco: clock net [$net getName] with [llength $loads] sinks split in $groups"
 }
 
-# Give each register that lies far from its clock buffer a buffer of its own beside it. The tree builder hangs
-# the few free registers at the ports on one buffer across the die, and their clock pins' slew breaks the limit.
+# Give each register or SRAM that lies far from its clock buffer a buffer of its own beside it. The tree
+# builder hangs the few free registers at the ports on one buffer across the die, and their clock pins' slew
+# breaks the limit. The later SRAM clocks need more hold buffers on the SRAM inputs.
 set sink_reach [ord::microns_to_dbu 300.0]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
@@ -174,28 +181,28 @@ dict for {name pins} $after {
   }
 }
 puts "eco: $changed nets changed by repair"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 global_connect
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 
 # Repair the antennas that the new wires break
 set diode_cell sg13g2_antennanp
 set round 0
-while {[check_antennas -report_file $report_dir/eco_antennas.txt] && $round < 3} {
+while {[check_antennas -report_file $report_dir/${stage}_antennas.txt] && $round < 3} {
   incr round
   repair_antennas $diode_cell -iterations 1 -ratio_margin 30
   global_connect
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 }
 
 # Report the repaired design from a fresh extraction
-write_db $build_dir/eco.odb
-exec env EXTRACT_DB=$build_dir/eco.odb EXTRACT_PREFIX=$eco_dir/pimd_eco \
+write_db $build_dir/$stage.odb
+exec env EXTRACT_DB=$build_dir/$stage.odb EXTRACT_PREFIX=$eco_dir/pimd_$stage \
   openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 foreach mode {func shift} {
-  read_spef -corner ${mode}_slow $eco_dir/pimd_eco_slow.spef
-  read_spef -corner ${mode}_fast $eco_dir/pimd_eco_fast.spef
+  read_spef -corner ${mode}_slow $eco_dir/pimd_${stage}_slow.spef
+  read_spef -corner ${mode}_fast $eco_dir/pimd_${stage}_fast.spef
 }
-report_slack eco
-tee -file $report_dir/eco_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -file $report_dir/eco_area.txt {report_design_area}
+report_slack $stage
+tee -file $report_dir/${stage}_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report_dir/${stage}_area.txt {report_design_area}
