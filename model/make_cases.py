@@ -691,6 +691,20 @@ def malformed():
     case.spectrum_words(extra[:512] + [7], [2] * 513, [False] * 512 + [True])
     case.spectrum(case.bins())
 
+    # Raise packet errors while threshold reports go out nearly every cycle, so that each error
+    # report waits for the reporter. The next packet's header arrives at once, and a report that
+    # took its code from the word now at the head would change while it waits.
+    case.setting(3, 0)
+    case.spectrum(case.bins())
+    first_bin = len(case.spec) - BINS
+    pairs = [([0x00000000], [(1 << 28) | 0x0A, 0]),
+             ([(2 << 28) | 5, mhz(1.0)], [(1 << 28) | 0xFF, 5]),
+             ([(1 << 28) | 8, 0], [(4 << 28) | 3, 0x12345678, 0x9ABCDEF0]),
+             ([0xE0000001, 0x11111111], [(2 << 28) | 6, mhz(2.0)])]
+    for number, (bad, following) in enumerate(pairs):
+        case.packet(bad, wait=(WAIT_SPECTRUM, first_bin + 64 + 96 * number))
+        case.packet(following)
+
     tones_for(carriers, case)
     case.schedule()
     return case
@@ -816,10 +830,12 @@ def list_counts():
     carriers = random_carriers(case, 64, indices=list(range(64)))
     write_carriers(case, carriers)
 
-    # No carrier, once the 64-carrier list is published
+    # No carrier, once the 64-carrier list is published. Delete from the top index down, because
+    # a state with only carriers 62 and 63 would list the last pair of the 64-carrier walk, which
+    # is also what a generator that walked a stale pair of the empty table would report.
     wait = after_publish(case, 0)
-    for index in range(64):
-        case.delete(index, wait=wait if index == 0 else (WAIT_NONE, 0))
+    for index in reversed(range(64)):
+        case.delete(index, wait=wait if index == 63 else (WAIT_NONE, 0))
 
     # Two carriers, whose list goes to the half that held 128 entries
     pair = random_carriers(case, 2)
@@ -899,17 +915,21 @@ def product_forms():
     case.setting(0, mhz(1.0), wait=at_dwell(2 * SWEEP + 1))
     case.setting(1, mhz(-1.0))
 
-    # The form 3fc - fa - fb at -6 MHz, with band limits on exact products
+    # One carrier alone forms no product, so its list is empty even with its pair forms in band
     f0, f1, f5 = mhz(0.0), mhz(1.0), mhz(5.0)
     low = (-(model.signed(f1, 32) + model.signed(f5, 32))) & MASK32
     high = (2 * model.signed(f5, 32) - model.signed(f1, 32)) & MASK32
     case.setting(9, 0, wait=at_dwell(3 * SWEEP + 1))
-    for index, _, _ in first + beyond:
-        case.delete(index)
-    second = [(0, f0, 150), (1, f1, 120), (2, f5, 100)]
-    write_carriers(case, second)
     case.setting(0, low)
     case.setting(1, high)
+    for index, _, _ in first + beyond:
+        case.delete(index)
+    case.carrier(1, f1, 120)
+
+    # The form 3fc - fa - fb at -6 MHz, with band limits on exact products
+    second = [(0, f0, 150), (1, f1, 120), (2, f5, 100)]
+    case.carrier(0, f0, 150, wait=at_dwell(4 * SWEEP + 1))
+    case.carrier(2, f5, 100)
     tones_for(second + beyond[:2], case)
     case.schedule()
     return case
