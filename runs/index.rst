@@ -51,3 +51,27 @@ synthesis as OpenROAD counts it from the cell outlines, without the
      - 0
      - 0 (router)
      - not recorded
+   * - `r05 <r05_first_signoff.rst>`_
+     - sign-off (previous RTL)
+     - +0.009
+     - 0.000
+     - -0.011
+     - 0
+     - 0 (sign-off)
+     - not recorded
+   * - `r06 <r06_signoff.rst>`_
+     - make signoff
+     - -0.021
+     - -0.068
+     - -0.040
+     - 0
+     - see record
+     - 838,008
+   * - `r07 <r07_second_eco_round.rst>`_
+     - second ECO round on r06
+     - +0.017 (own), met (sign-off)
+     - 0.000
+     - +0.013 (own), met (sign-off)
+     - 0
+     - see record
+     - 838,008
