@@ -76,3 +76,30 @@ The averager's new select copies moved the draw, which brought two new
 survivors (``pimd_generator.sv:168``, a visit state bit stuck in the pair
 visit, and ``pimd_parser.sv:250``, the error code's condition stuck at 1)
 while one old survivor left the draw.
+
+Every other check of the command passed: design, bench, coverage, size,
+structure, equivalence, RTL match, gate-level simulation (24 items),
+crossings, placement, macros, grid, routing, antenna, parasitics, corners,
+sdc, constrained, exceptions, clocks, power (76.196 mW on the workload), IR
+drop, goals and DRC with the kit's main and extra rules (77 minutes; density
+not checked). LVS passed with the SRAMs as black boxes. The ``record`` check
+could not run, because ``runs/signoff.csv`` was first written by r07::
+
+    figures: synth_cells=57882 die_area_um2=2.2705e+06 core_area_um2=2.2037e+06 cell_area_um2=1.2577e+06 wire_length_um=3.2558e+06 power_mw=76.196 period_ns=7.14 setup_slack_ns=-0.020537 hold_slack_ns=-0.051526
+    SIGNOFF FAIL pimd (not signed off): 26 passed; failed: mutants, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks in the same ``make signoff``:
+
+.. code-block:: text
+
+   scan_shift PASS
+   four_state PASS
+   gated_share PASS
+   clock_skew FAIL
+   utilization PASS
+   stall_paths PASS
+   signoff: FAILED, 2 open items are not listed
+
+The skew check read 0.836 ns at the slow corner against 0.6 ns, from the
+ECO's own clock buffers (see r07). ``make signoff`` therefore failed, as it
+must while misses are not listed in ``signoff/pending``.
