@@ -85,7 +85,8 @@ first review and S1 to S6 from the second.
      - medium
      - No deliberate SRAM clock offset. Skew 0.6 ns over all sinks, with one
        delay cell budgeted on each register-driven SRAM input.
-     - routed timing at both corners in both modes; skew script
+     - routed timing at both corners in both modes, met in run r07; skew
+       script, 0.836 ns in run r07 and still open
    * - R10
      - At ``LANES`` = 4 the core may be narrower than arrangement A allows.
      - medium
