@@ -69,9 +69,9 @@ synthesis as OpenROAD counts it from the cell outlines, without the
      - 838,008
    * - `r07 <r07_second_eco_round.rst>`_
      - second ECO round on r06
-     - +0.017 (own), met (sign-off)
+     - +0.027
      - 0.000
-     - +0.013 (own), met (sign-off)
+     - +0.011
      - 0
      - see record
      - 838,008

@@ -61,3 +61,14 @@ The slow-corner skew runs from 2.505 ns (``u_parser.threshold[4]_reg``) to
 buffer to meet the clock-pin slew limit. The SRAM clock pins arrive at 2.968
 to 3.302 ns for the same reason. In r04, before those buffers, skew was
 0.557 ns. The skew miss stands in ``signoff/pending``.
+
+The sign-off run passed 27 checks, among them DRC with the kit's main and
+extra rules (67 minutes; density not checked), LVS, gate-level simulation,
+equivalence, IR drop and power (76.247 mW), and wrote ``runs/signoff.csv``
+for the ``record`` check of later runs::
+
+    figures: synth_cells=57882 die_area_um2=2.2705e+06 core_area_um2=2.2037e+06 cell_area_um2=1.2602e+06 wire_length_um=3.2603e+06 power_mw=76.247 period_ns=7.14 setup_slack_ns=0.026712 hold_slack_ns=0.010928
+    SIGNOFF FAIL pimd (not signed off): 27 passed; failed: mutants, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The mutants check ran with the bench of commit 1e5df79 and caught 25 of 30
+(see ``signoff/pending``).
