@@ -6,7 +6,9 @@ Slack is in ns at the slow corner in functional mode, with 5% derates and
 0.2 ns setup uncertainty, and with ideal clocks before the clock tree. Hold is
 the worst hold slack at the fast corner. Area is the standard-cell area after
 synthesis as OpenROAD counts it from the cell outlines, without the
-330,031 um2 of the four macros.
+330,031 um2 of the four macros. ``runs/signoff.csv`` holds the main figures
+of r07, written by ``signoff run signoff/pimd.toml --record``, which the
+``record`` check of later runs compares against.
 
 .. list-table::
    :header-rows: 1
