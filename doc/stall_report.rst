@@ -9,12 +9,14 @@ paths and of the two east ``tready`` inputs to their output stages, and the
 share of flip-flops behind clock gates that the stall closes, against the
 specification's limit of 85%.
 
-Every figure comes from the r07 database. The paths were timed by
+Every figure comes from the r08 database. The paths were timed by
 ``scripts/stall_report.tcl`` and the share counted by
-``scripts/gated_share.tcl``, both run on a copy of r07's ``final.odb`` with the
-slow and fast SPEF that ``make views`` extracts from it (the kit's rules
-scaled by 1.12 and 0.88), the functional constraints, propagated clocks and
-5% derates. You can repeat both on any build with::
+``scripts/gated_share.tcl``, both run on r08's ``final.odb`` with the slow and
+fast SPEF that ``make views`` extracts from it (the kit's rules scaled by 1.12
+and 0.88), the functional constraints, propagated clocks and 5% derates. The
+summary lines come from r08's ``make signoff``, and the path listings from a
+second run of the same script on the same database with ``STALL_PATHS=1``.
+You can repeat both on any build with::
 
     STALL_PATHS=1 openroad -no_init -exit scripts/stall_report.tcl
     openroad -no_init -exit scripts/gated_share.tcl
@@ -67,33 +69,33 @@ Slack
    * - stall flags
      - clock-gate enables
      - 208
-     - 0.275
-     - 4.367
-     - ``u_averager.u_error_gate``
+     - 0.943
+     - 4.683
+     - ``u_dwell.u_report_gate``
    * - stall flags
      - register inputs
      - 216
-     - 0.458
-     - 4.443
-     - ``u_averager.error_entry[12]``
+     - 0.714
+     - 4.471
+     - ``u_averager.error_entry[19]``
    * - stall flags
      - SRAM enables
      - 4
-     - 3.086
-     - 5.451
+     - 1.666
+     - 4.908
      - ``u_parser.u_table``, ``A_MEN``
    * - ``m_res_tready``
      - output stage
      - 44
-     - 0.963
-     - 2.717
-     - ``u_averager.m_res_tdata[5]``
+     - 0.560
+     - 2.559
+     - ``u_averager.m_res_tdata[0]``
    * - ``m_rpt_tready``
      - output stage
      - 75
-     - 0.260
-     - 2.421
-     - ``u_reporter.m_rpt_tdata[15]``
+     - 0.371
+     - 2.467
+     - ``u_reporter.m_rpt_tdata[10]``
 
 .. list-table::
    :header-rows: 1
@@ -106,67 +108,70 @@ Slack
      - worst endpoint (fast)
    * - stall flags
      - clock-gate enables
-     - 1.586
-     - 0.560
+     - 1.277
+     - 0.451
      - ``u_averager.u_stage6_gate``
    * - stall flags
      - register inputs
-     - 0.600
-     - 0.228
-     - ``u_averager.stage6_residual[23]``, ``SCD``
+     - 0.456
+     - 0.158
+     - ``u_dwell.g_lane[0].u_lane.g_slot[2].slot_phase_low[9]``, ``SCD``
    * - stall flags
      - SRAM enables
-     - 1.255
-     - 0.415
-     - ``u_parser.u_table``, ``A_MEN``
+     - 1.644
+     - 0.564
+     - ``u_dwell.u_integrators``, ``A_MEN``
    * - ``m_res_tready``
      - output stage
-     - 0.459
-     - 0.124
-     - ``u_averager.fifo_count[3]``
+     - 0.443
+     - 0.118
+     - ``u_averager.fifo_count[0]``
    * - ``m_rpt_tready``
      - output stage
-     - 0.462
-     - 0.122
-     - ``u_reporter.read_pointer[0]``
+     - 0.365
+     - 0.081
+     - ``u_reporter.fifo_count[3]``
 
-Every path is met at both corners, and the two closest are the stall to the
-clock gates and ``m_rpt_tready`` to the report output register, both at the
-slow corner. The script's summary lines for the slow corner were:
+Every path is met at both corners. The closest is ``m_rpt_tready`` to the
+report output register at the slow corner, followed by the stall to the
+averager's error queue. The script's summary lines for the slow corner's
+setup were:
 
 .. code-block:: text
 
-   stall_report: ok   slow setup stall flags              clock-gate enables     208 endpoints, worst   0.275 ns at u_averager.u_error_gate.u_cell/GATE
-   stall_report: ok   slow setup stall flags              register inputs        216 endpoints, worst   0.458 ns at u_averager.error_entry[12]_reg/D
-   stall_report: ok   slow setup m_rpt_tready             register inputs         75 endpoints, worst   0.260 ns at u_reporter.m_rpt_tdata[15]_reg/D
+   stall_report: ok   slow setup stall flags              register inputs        216 endpoints, worst   0.714 ns at u_averager.error_entry[19]_reg/D
+   stall_report: ok   slow setup stall flags              clock-gate enables     208 endpoints, worst   0.943 ns at u_dwell.u_report_gate.u_cell/GATE
+   stall_report: ok   slow setup stall flags              SRAM inputs              4 endpoints, worst   1.666 ns at u_parser.u_table.u_macro/A_MEN
+   stall_report: ok   slow setup m_res_tready             register inputs         44 endpoints, worst   0.560 ns at u_averager.m_res_tdata[0]_reg/D
+   stall_report: ok   slow setup m_rpt_tready             register inputs         75 endpoints, worst   0.371 ns at u_reporter.m_rpt_tdata[10]_reg/D
    stall_report: PASSED
 
-The worst stall path runs from ``u_stall.report_flag_reg`` through the OR gate
-and a chain of buffers to the averager's error-queue clock gate:
+The worst stall path runs from ``u_stall.report_flag_reg`` through the OR gate,
+the enable logic of the error queue and two buffer chains to one of the
+queue's registers:
 
 .. code-block:: text
 
    Startpoint: u_stall.report_flag_reg
-   Endpoint: u_averager.u_error_gate.u_cell (rising clock gating-check end-point clocked by clk)
+   Endpoint: u_averager.error_entry[19]_reg
    Corner: func_slow
       2.87    2.87   clock network delay (propagated)
-      0.34    3.20 ^ u_stall.report_flag_reg/Q (sg13g2_sdfrbpq_1)
-      0.36    3.56 ^ _96093_/X (sg13g2_or2_2)
-      0.46    4.02 ^ place24327/X (sg13g2_buf_4)
+      0.36    3.23 v u_stall.report_flag_reg/Q (sg13g2_sdfrbpq_1)
+      0.23    3.47 v _96093_/X (sg13g2_or2_2)
+      0.23    3.70 v place23075/X (sg13g2_buf_4)
       ...
-      0.58    7.66 v _55296_/Y (sg13g2_nand2_2)
-      0.06    7.72 v u_averager.u_error_gate.u_cell/GATE (sg13g2_slgcp_1)
-      1.47    8.61   clock network delay (propagated)
-     -0.20    8.41   clock uncertainty
-     -0.42    8.00   library setup time
-              0.27   slack (MET)
+      0.12    8.37 ^ _54670_/Y (sg13g2_o21ai_1)
+      0.00    8.37 ^ u_averager.error_entry[19]_reg/D (sg13g2_sdfrbpq_1)
+      2.51    9.65   clock network delay (propagated)
+     -0.20    9.45   clock uncertainty
+     -0.37    9.08   library setup time
+              0.71   slack (MET)
 
-Note where its time goes. The flags were placed at the east edge, next to the
-FIFOs that set them (x = 1,858 to 1,873 um), not at the middle of the block as
-the plan intended, so the stall crosses about 870 um to the averager's gates.
-More of the period is lost to the clock, though. The clock gates sit near the
-root of the tree and see the edge 1.47 ns after ``clk``, while the flags see it
-at 2.87 ns, which takes 1.40 ns from this path.
+The worst path to a clock gate reaches the dwell unit's report gate with
+0.94 ns to spare. Its capture clock arrives at 1.97 ns and the flag's at
+2.87 ns, because the clock gates sit nearer the root of the tree than the
+registers, which takes 0.90 ns from this path. The flags
+stand at the east edge, next to the FIFOs that set them.
 
 The worst ready path takes ``m_rpt_tready`` through its input buffer and
 five buffers of fan-out to the report output register:
@@ -174,21 +179,21 @@ five buffers of fan-out to the report output register:
 .. code-block:: text
 
    Startpoint: m_rpt_tready (input port clocked by clk)
-   Endpoint: u_reporter.m_rpt_tdata[15]_reg
+   Endpoint: u_reporter.m_rpt_tdata[10]_reg
    Corner: func_slow
-      2.88    2.88   clock network delay (propagated)
-      3.20    6.08 v input external delay
-      0.31    6.48 v input26716/X (sg13g2_buf_1)
-      0.23    6.72 ^ _94900_/Y (sg13g2_nor2_2)
+      2.86    2.86   clock network delay (propagated)
+      3.20    6.06 v input external delay
+      0.27    6.33 v input24011/X (sg13g2_buf_1)
+      0.27    6.60 ^ _94900_/Y (sg13g2_nor2_2)
       ...
-      0.12    8.93 ^ _95748_/Y (sg13g2_o21ai_1)
-      2.61    9.75   clock network delay (propagated)
-     -0.20    9.55   clock uncertainty
-     -0.37    9.19   library setup time
-              0.26   slack (MET)
+      0.12    8.83 ^ _95825_/Y (sg13g2_o21ai_1)
+      2.62    9.76   clock network delay (propagated)
+     -0.20    9.56   clock uncertainty
+     -0.36    9.20   library setup time
+              0.37   slack (MET)
 
 The hold paths are short at the fast corner but all positive. The worst,
-0.122 ns, runs from ``m_rpt_tready`` to the report FIFO's read pointer.
+0.081 ns, runs from ``m_rpt_tready`` to the report FIFO's count.
 
 Gated flip-flops
 ----------------
@@ -258,4 +263,4 @@ The west ``tready`` registers are loaded from the next cycle's stall, which is
 computed from the FIFO counts rather than from the flags, so those paths start
 at other registers and are not in this report. They are timed with every
 other path by the sign-off command, which met setup and hold at every corner
-in both modes on r07.
+in both modes on r08.
