@@ -1,6 +1,6 @@
 name,figure,value
-pimd,bench_cycles,527057
-pimd,bench_refresh_cycles,388892
+pimd,bench_cycles,432791
+pimd,bench_refresh_cycles,388886
 pimd,bench_residual_latency,6
 pimd,bench_sweep_cycles,32768
 pimd,cell_area_um2,1.2561e+06
