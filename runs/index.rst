@@ -7,7 +7,7 @@ Slack is in ns at the slow corner in functional mode, with 5% derates and
 the worst hold slack at the fast corner. Area is the standard-cell area after
 synthesis as OpenROAD counts it from the cell outlines, without the
 330,031 um2 of the four macros. ``runs/signoff.csv`` holds the main figures
-of r08, written by ``signoff run signoff/pimd.toml --record`` in ``make
+of r09, written by ``signoff run signoff/pimd.toml --record`` in ``make
 signoff``, which the ``record`` check of later runs compares against.
 
 .. list-table::
@@ -79,6 +79,14 @@ signoff``, which the ``record`` check of later runs compares against.
      - 838,008
    * - `r08 <r08_signoff.rst>`_
      - make signoff
+     - +0.076
+     - 0.000
+     - +0.056
+     - 0
+     - see record
+     - 838,008
+   * - `r09 <r09_release.rst>`_
+     - make signoff and release runs, release 1.0
      - +0.076
      - 0.000
      - +0.056

@@ -11,7 +11,7 @@ pimd,exceptions,5
 pimd,hold_slack_ns,0.055807
 pimd,max_delays_ns,3.5
 pimd,period_ns,7.14
-pimd,power_mw,75.6238
+pimd,power_mw,71.9451
 pimd,setup_slack_ns,0.076152
 pimd,synth_cells,57882
 pimd,timed_endpoints,53687
