@@ -10,9 +10,11 @@ behaviour are specified in the interface document, which you should read
 alongside.
 
 The block is not signed off. Every figure below names the run that produced
-it. They come from r08, one ``make signoff`` from a fresh clone into an
-empty build folder, whose views were written by the ``views`` stage of this
-repository. The pin map and the port timing table are generated files, so after a new run you rebuild them with
+it. They come from r09, the release run: one ``make signoff`` from a fresh
+clone into an empty build folder, whose views were written by the ``views``
+stage of this repository. Its final database is the same as r08's, byte
+for byte. The pin map and the port timing table are generated files, so
+after a new run you rebuild them with
 ``make views-doc RUN=<run>`` and replace the other figures from that run's
 reports.
 
@@ -62,15 +64,15 @@ workload's power:
      - left for the chip, to the block's stripes
      - run
    * - ``VDD``
-     - 0.812 mV
-     - 0.068%
+     - 0.803 mV
+     - 0.067%
      - 35.1 mV (2.93%)
-     - r08
+     - r09
    * - ``VSS``
-     - 0.928 mV
+     - 0.925 mV
      - 0.077%
      - 35.0 mV (2.92%)
-     - r08
+     - r09
 
 Your grid therefore must keep the drop from the supply to every one of the
 block's stripes within 35.0 mV on each rail.
@@ -79,24 +81,24 @@ Power
 -----
 
 On the testbench's sustained workload (typical corner, 1.2 V and 25 C,
-functional mode at 7.14 ns), the block draws 75.624 mW (r08). Glitch power is
+functional mode at 7.14 ns), the block draws 71.945 mW (r09). Glitch power is
 left out, because the activity comes from a simulation without cell delays.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW, r08)
+     - power (mW, r09)
    * - clock network
-     - 34.88
+     - 34.72
    * - flip-flops
-     - 21.11
+     - 19.76
    * - combinational logic
-     - 11.82
+     - 9.71
    * - SRAM macros
-     - 7.81
-   * - total (internal 55.99, switching 19.62, leakage 0.02)
-     - 75.62
+     - 7.76
+   * - total (internal 53.94, switching 17.99, leakage 0.02)
+     - 71.95
 
 Clock
 -----
@@ -117,25 +119,25 @@ registers that talk to the block against it.
    * - mean arrival at the registers
      - 2.690 ns
      - 1.190 ns
-     - r08, sign-off command
+     - r09, sign-off command
    * - insertion, earliest to latest sink
      - 2.602 to 3.159 ns
      - 1.134 to 1.364 ns
-     - r08, ``scripts/clock_skew.tcl``
+     - r09, ``scripts/clock_skew.tcl``
    * - skew over all sinks, SRAMs included (limit 0.6 ns)
      - 0.557 ns
      - 0.230 ns
-     - r08, ``scripts/clock_skew.tcl``
+     - r09, ``scripts/clock_skew.tcl``
    * - skew over the port registers (limit 0.5 ns)
      - 0.307 ns
      - 0.122 ns
-     - r08, sign-off command
+     - r09, sign-off command
    * - clock tree path in the timing model, min to max
      - 2.372 to 2.903 ns
      - 1.049 to 1.268 ns
-     - r08, ``pimd_<corner>.lib``
+     - r09, ``pimd_<corner>.lib``
 
-The skew over all sinks met its limit in r08, where the clock tree stage
+The skew over all sinks met its limit in r09, where the clock tree stage
 feeds each far sink through buffers from a net of its own clock at its
 neighbours' latency, and the ECO adds no clock buffer. In r07 the ECO's own
 clock buffers had made the farthest registers and the SRAMs up to 0.5 ns
@@ -191,7 +193,7 @@ For these budgets, your side must provide the following:
 ``m_rpt_tready`` and ``m_res_tready`` are the only inputs that do not go
 straight into a register. Each drives its output stage's load enable through
 one level of logic at the east edge, and the closest of them leaves 0.371 ns
-of setup slack at the slow corner against its 3.2 ns budget (r08).
+of setup slack at the slow corner against its 3.2 ns budget (r09).
 
 The table below gives the block's side of each interface at the block's pins,
 relative to the clock edge at ``clk``, with 5% derates and without
@@ -225,7 +227,7 @@ block writes zeros to its four memories in 256 cycles, and every ``tready``
 stays low until that has finished. The first ``tready`` rises no later than
 300 cycles after ``rst_n`` rises. ``rst_n`` may come from an asynchronous
 source. Inside the block its path to the synchronizer is held to 3.5 ns
-without clock latency (recovery slack 3.09 ns at the slow corner, r08). Hold
+without clock latency (recovery slack 3.09 ns at the slow corner, r09). Hold
 ``rst_n`` high during test.
 
 Scan
@@ -245,14 +247,14 @@ the gates' test enable (``SCE``). Shift at 25 MHz with ``rst_n`` high.
      - run
    * - 0 to 6
      - 1,104 each
-     - r08
+     - r09
    * - 7
      - 1,097
-     - r08
+     - r09
 
 The order of the flip-flops in each chain is that of the netlist
 ``pimd.v``. No scan DEF is written, and ``scripts/scan_shift.tcl`` traces
-the chains in the database. On r08, a pattern of 2,224 cycles was shifted
+the chains in the database. On r09, a pattern of 2,224 cycles was shifted
 through all eight chains in a simulation of the netlist (``make scan-sim``).
 
 SRAM settings
@@ -318,7 +320,7 @@ model's setup and hold figures at every input to flat timing at the same
 corner within 5 ps, and its clock-to-output figures within 40 ps at 20 fF.
 Clock-to-output needs the larger tolerance because the model gives each
 output the table of its driving cell, which leaves out the resistance of the
-wire to the pin under the load. On r08 the largest clock-to-output
+wire to the pin under the load. On r09 the largest clock-to-output
 difference was 17 ps at the slow corner and 6 ps at the fast corner, with
 the model early.
 
@@ -336,7 +338,7 @@ time its ports flat with ``pimd.v`` and the corner's SPEF instead:
 .. list-table::
    :header-rows: 1
 
-   * - what the model leaves out (r08, worst port)
+   * - what the model leaves out (r09, worst port)
      - slow
      - fast
    * - setup, on inputs (``m_rpt_tready``)
@@ -359,7 +361,7 @@ What was not checked on the block
 ---------------------------------
 
 * DRC ran with the kit's main and extra rules but not with its density rules
-  (r08), because the sign-off command does not run them. Fill was inserted
+  (r09), because the sign-off command does not run them. Fill was inserted
   by ``make finish``, but the block's metal density is not verified, so you
   should run the density rules on the chip with the block in place.
 * The insides of the SRAM macros were not checked by DRC or LVS. The
@@ -367,6 +369,6 @@ What was not checked on the block
   their edges and that their layout matches the kit's own GDS.
 * Each loaded SRAM output drives one buffer placed under its pin. The largest
   SRAM output load is 11.86 fF, at ``u_generator.u_list.u_macro/A_DOUT[15]``,
-  against the 64 fF limit at the slow corner (r08).
+  against the 64 fF limit at the slow corner (r09).
 * ``make views-check`` reads the abstract, not the GDS, for the layers used.
-  The sign-off command found no net above TopMetal1 in the layout (r08).
+  The sign-off command found no net above TopMetal1 in the layout (r09).

@@ -9,13 +9,14 @@ paths and of the two east ``tready`` inputs to their output stages, and the
 share of flip-flops behind clock gates that the stall closes, against the
 specification's limit of 85%.
 
-Every figure comes from the r08 database. The paths were timed by
+Every figure comes from the final database of r09, the release run, which
+is the same as r08's byte for byte. The paths were timed by
 ``scripts/stall_report.tcl`` and the share counted by
-``scripts/gated_share.tcl``, both run on r08's ``final.odb`` with the slow and
-fast SPEF that ``make views`` extracts from it (the kit's rules scaled by 1.12
-and 0.88), the functional constraints, propagated clocks and 5% derates. The
-summary lines come from r08's ``make signoff``, and the path listings from a
-second run of the same script on the same database with ``STALL_PATHS=1``.
+``scripts/gated_share.tcl`` with the slow and fast SPEF that ``make views``
+extracts from that database (the kit's rules scaled by 1.12 and 0.88), the
+functional constraints, propagated clocks and 5% derates. The summary lines
+and the share come from r09's ``make signoff``; the path listings come from
+a run of the same script with ``STALL_PATHS=1`` on r08's database.
 You can repeat both on any build with::
 
     STALL_PATHS=1 openroad -no_init -exit scripts/stall_report.tcl
@@ -263,4 +264,4 @@ The west ``tready`` registers are loaded from the next cycle's stall, which is
 computed from the FIFO counts rather than from the flags, so those paths start
 at other registers and are not in this report. They are timed with every
 other path by the sign-off command, which met setup and hold at every corner
-in both modes on r08.
+in both modes on r09.
