@@ -14,12 +14,13 @@ export QT_QPA_PLATFORM := offscreen
 RTL := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 COMMON := flow/settings.tcl flow/open.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
-.PHONY: synth floorplan scan place cts route finish eco views signoff check-floorplan check-floorplan-test clean FORCE
+.PHONY: synth floorplan scan place tree cts route finish eco views signoff check-floorplan check-floorplan-test clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb
+tree: $(BUILD)/tree.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
@@ -68,8 +69,14 @@ $(BUILD)/place.odb: $(STAMPS)/place.hash
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/reports/place_slack.txt
 
-$(STAMPS)/cts.hash: $(BUILD)/place.odb FORCE
-	$(call stamp,$@,$< flow/cts.tcl flow/checks.tcl $(COMMON))
+$(STAMPS)/tree.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$@,$< flow/tree.tcl flow/clock_tree.tcl $(COMMON))
+
+$(BUILD)/tree.odb: $(STAMPS)/tree.hash
+	$(call run,tree,$(OPENROAD) flow/tree.tcl)
+
+$(STAMPS)/cts.hash: $(BUILD)/tree.odb FORCE
+	$(call stamp,$@,$< flow/cts.tcl flow/clock_balance.tcl flow/checks.tcl $(COMMON))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.hash
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)

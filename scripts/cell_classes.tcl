@@ -17,7 +17,7 @@ set rules {
   antenna      master {sg13g2_antennanp}
   tie          master {sg13g2_tiehi sg13g2_tielo}
   sram         block  {}
-  clock_tree   name   {clkbuf_* delaybuf_* clkload* *_copy_* *_clock_*}
+  clock_tree   name   {clock_* clkbuf_* delaybuf_* clkload* *_copy_* *_clock_*}
   reset_tree   name   {reset_tree_*}
   sram_output  name   {*_A_DOUT_*_buffer*}
   sram_input   name   {*_A_DIN_*_delay* *_A_ADDR_*_delay* *_delay*}
