@@ -3,6 +3,8 @@
 source flow/settings.tcl
 set database [expr {[info exists ::env(SKEW_DB)] ? $::env(SKEW_DB) : "$build_dir/final.odb"}]
 set skew_limit 0.6
+# The tree's own target at the slow corner, reported beside the check's limit
+set skew_target 0.45
 set sram_count 4
 puts "clock_skew: $database"
 if {![file exists $database]} {
@@ -124,6 +126,10 @@ foreach scene {func_slow func_fast} {
   puts [format "clock_skew: %s %s skew %.3f ns, limit %.1f ns, margin %.3f ns" $verdict $scene $skew $skew_limit \
     [expr {$skew_limit - $skew}]]
   if {$skew > $skew_limit} { incr failures }
+  if {$scene eq "func_slow"} {
+    puts [format "clock_skew: %s the tree's target of %.2f ns at the slow corner, by %.3f ns" \
+      [expr {$skew <= $skew_target ? "meets" : "misses"}] $skew_target [expr {abs($skew_target - $skew)}]]
+  }
   puts "FIGURE clock_skew_${scene}_ns [format %.3f $skew]"
 }
 if {[llength $macro_pins] != $sram_count} {

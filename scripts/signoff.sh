@@ -34,6 +34,11 @@ run_check utilization $openroad_script scripts/utilization.tcl
 run_check stall_paths $openroad_script scripts/stall_report.tcl
 run_check views make views-check
 
+# Report the clock tree: cells by size and level, wire by net class, and its power on the workload's activity
+# from the sign-off run above
+echo "== clock tree"
+$openroad_script scripts/clock_tree_report.tcl 2>&1 | grep "^clock_tree_report:\|^FIGURE" | tee build/pimd/reports/clock_tree.txt
+
 # Count the final cells by the step that made them
 echo "== cell classes"
 $openroad_script scripts/cell_classes.tcl 2>&1 | grep "^cell_classes:" | tee build/pimd/reports/cell_classes.txt
