@@ -84,6 +84,33 @@ foreach net [$block getNets] {
     puts "eco: clock net [$net getName] drives $loads sinks"
   }
 }
+# Upsize each clock leaf whose sinks' clock-pin slew at the slow corner, from the extracted wires, exceeds
+# clock_slew_limit. The sign-off command holds clock pins to 150 ps at the typical corner, about 0.24 ns at
+# the slow one here (r10: 0.270 ns slow for 167.8 ps typical), and the tree stage sizes leaves from an
+# estimate of their wire. A resized leaf keeps its place and nets; legalization and rerouting follow below.
+set clock_slew_limit 0.20
+set leaf_ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+sta::set_cmd_scene [sta::find_scene func_slow]
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^clock_.*_leaf_\d+$} [$inst getName]] || [set index [lsearch $leaf_ladder $master]] < 0} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [[[$inst findITerm X] getNet] getITerms] {
+    if {![$pin isOutputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max_rise])}]
+    }
+  }
+  if {$worst > $clock_slew_limit && $index + 1 < [llength $leaf_ladder]} {
+    set bigger [lindex $leaf_ladder [expr {$index + 1}]]
+    puts [format "eco: clock leaf %s, sink slew %.3f ns at the slow corner, %s to %s" [$inst getName] $worst $master $bigger]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
+    incr upsized
+  }
+}
+puts "eco: $upsized clock leaves upsized for their sinks' slew"
 repair_design -slew_margin 15 -cap_margin 15
 
 # Buffer each SRAM output that still drives more than its Liberty limit, at the macro's pin, because repair

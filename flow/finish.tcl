@@ -45,3 +45,7 @@ puts "finish: wrote $build_dir/final.gds, [file size $build_dir/final.gds] bytes
 # Save a small picture of the layout
 source flow/checks.tcl
 save_layout_image $report_dir/final.png
+
+# Save a picture of the clock tree's wires alone, with the macros: signal, supply and reset nets hidden
+save_image -width 700 -display_option {Nets/Signal false} -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option {Nets/Reset false} $report_dir/clock.png
