@@ -111,6 +111,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $upsized clock leaves upsized for their sinks' slew"
+if {$upsized} {
+  # A resized cell leaves the parasitics read from the extraction inconsistent (EST-0104): read them again
+  estimate_parasitics -placement
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_slow $eco_dir/pimd_${start}_slow.spef
+    read_spef -corner ${mode}_fast $eco_dir/pimd_${start}_fast.spef
+  }
+}
 repair_design -slew_margin 15 -cap_margin 15
 
 # Buffer each SRAM output that still drives more than its Liberty limit, at the macro's pin, because repair
