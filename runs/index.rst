@@ -93,3 +93,19 @@ signoff``, which the ``record`` check of later runs compares against.
      - 0
      - see record
      - 838,008
+   * - `r10 <r10_clock_tree.rst>`_
+     - make signoff with the flow's own clock tree; clocks failed on slew
+     - +0.056
+     - 0.000
+     - +0.072
+     - 0
+     - 0 markers
+     - 838,008
+   * - `r10b <r10_clock_tree.rst>`_
+     - r10 from routing with the ECO's clock-leaf upsizing; part of the sign-off checks
+     - see record
+     - see record
+     - see record
+     - 0
+     - not run
+     - 838,008

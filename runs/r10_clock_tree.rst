@@ -166,3 +166,171 @@ What the trials showed:
 t8 met all three figures at the tree stage (skew 0.442 ns against 0.45,
 latest insertion 2.150 ns against 2.2, 10.4 mW against 20), and the full flow
 went on with it.
+
+Run r10: the full flow with t8's tree
+-------------------------------------
+
+A clone at commit 0ba4168 (flow inputs as at daf9db9), with a build folder
+that held r09's synthesis, floorplan, scan and placement (the same inputs,
+so make kept them), ran ``make views`` at 8 threads and then ``make signoff``
+with ``SIGNOFF_JOBS=12``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s), r10
+     - r09
+     - result, r10
+   * - tree
+     - 11
+     - (in cts)
+     - 3,311 clock cells, 1,488 tie cells
+   * - cts (sizing and repair)
+     - 1,332
+     - 659
+     - setup +0.069 ns, hold +0.074 ns (placement estimate)
+   * - route
+     - 2,729
+     - 4,353
+     - global route -0.661 ns, -0.339 ns after repair (r09: -0.569, -0.168); 0 router markers, 0 antenna faults
+   * - ECO rounds
+     - 1,115 and 1,009
+     - 1,050 and 996
+     - setup +0.045 ns, hold +0.067 ns (flow's extraction)
+
+The sign-off command (``make signoff``) gave ``SIGNOFF FAIL``: 27 checks
+passed, mutants open (listed, as in r09), and clocks failed on the
+clock-pin slew at the typical corner, 167.81 ps against 150 ps at 20 of
+8,827 pins (the generator's ``remaining_c`` and ``index_c`` registers, whose
+leaves the tree stage had made ``sg13g2_buf_1`` from an estimate of their
+wire; 0.270 ns at the slow corner on the extracted wires). Everything else
+that passed in r09 passed: slack 42 of 42 (setup +0.056 ns, hold +0.072 ns),
+electrical 19 of 19, DRC with the extra rules 3 of 3 (4,375 s), LVS 11 of
+11, IR (0.74 mV, 0.062%), gate-level simulation 16 of 16, equivalence, and
+every own check (scan shift, four-state, gated share with 488 of 488 gates
+on the stall, clock skew, utilization 64.71% at the end against 71.97%,
+stall paths, views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - r10
+     - r09
+   * - clock network power on the workload (sign-off command)
+     - at most 20 mW
+     - 10.42 mW
+     - 34.72 mW
+   * - total power on the workload
+     - reported
+     - 47.39 mW
+     - 71.95 mW
+   * - skew over all sinks, slow corner (``scripts/clock_skew.tcl``)
+     - at most 0.45 ns
+     - 0.474 ns (missed by 0.024 ns)
+     - 0.557 ns
+   * - skew, fast corner
+     - reported
+     - 0.180 ns
+     - 0.230 ns
+   * - latest insertion, slow corner
+     - at most 2.2 ns
+     - 2.069 ns (1.596 to 2.069)
+     - 3.159 ns
+   * - skew by group, slow: SRAMs, west, east, rest
+     - reported
+     - 0.160, 0.398, 0.275, 0.464 ns
+     - 
+   * - skew by group, fast: SRAMs, west, east, rest
+     - reported
+     - 0.060, 0.150, 0.109, 0.176 ns
+     - 
+   * - tie cells (``scripts/cell_classes.tcl``)
+     - fewer
+     - 1,488 (10,799 um2)
+     - 5,670 (41,151 um2)
+   * - hold buffers
+     - reported
+     - 612 (4,442 um2)
+     - 2,703
+   * - clock tree cells
+     - reported
+     - 3,311 and 208 gates (37,966 um2 without the gates)
+     - 3,687 (155,088 um2)
+   * - cell area (sign-off command's cell_area_um2)
+     - reported
+     - 1.0961e6 um2
+     - 1.2561e6 um2
+
+The hold buffers follow the tree: in r09, 1,546 of the 2,703 fed only scan
+data inputs (shift-mode hold between chain neighbours on branches whose
+latencies differed by up to 0.56 ns) and 223 the SRAMs; in r10, 270 feed scan
+data inputs, 275 functional data inputs (170 of them alone, 104 with other
+logic), 42 other logic and 24 the SRAMs, beside the 258 delay cells that the
+SRAM inputs are budgeted.
+
+The slow-corner skew came out 0.032 ns above the tree stage's estimate
+(0.442 ns); the latest sinks are the averager's mask registers
+(``g_mask[12]``), the earliest the free west port registers.
+
+Run r10b: the ECO fix for the clock-pin slew
+--------------------------------------------
+
+The ECO stage now upsizes, on the extracted wires, each clock leaf whose
+sinks' slow-corner slew exceeds 0.20 ns (about 125 ps at the typical corner,
+by r10's ratio of 1.61), with no cell added. A clone at commit ba6e364, with
+r10's database up to routing, ran ``make views``: the first round upsized 27
+leaves from ``sg13g2_buf_1`` to ``sg13g2_buf_2``, the second none; the ECO
+ended at setup +0.047 ns, hold +0.061 ns (flow's extraction). (A first try
+at b493c4a stopped with EST-0104 in repair_design, because the resized cells
+left the extracted parasitics inconsistent; they are now read again.)
+
+Then ``signoff run signoff/pimd.toml --only clocks,slack,electrical,power``
+on r10b's final database (in a folder of its own) gave ``SIGNOFF PARTIAL``
+with all four passing: clocks 10 of 10 (clock-pin slew 127.8 ps at the
+typical corner, skew 0.457 ns by the command's own measure, port skew
+0.329 ns), slack 42 of 42 (setup +0.058 ns, hold +0.064 ns), electrical 19 of
+19, power 47.40 mW with 10.43 mW in the clock network. ``scripts/clock_skew.tcl``
+on r10b: 0.473 ns slow (insertion 1.596 to 2.069 ns; SRAMs 0.161, west
+0.398, east 0.275, rest 0.464 ns) and 0.180 ns fast (0.060, 0.150, 0.109,
+0.176 ns). The other checks were not run on r10b: its layout differs from
+r10's only in the 27 resized leaves and what the second ECO round and
+legalization moved, and r10 passed them, but that is not a sign-off of r10b.
+
+Tree report of r10b's final database (``scripts/clock_tree_report.tcl``, on
+the workload activity of the partial sign-off run above; wire is the half
+perimeter of each net's pins; the one sink behind 6 cells is an antenna
+diode that routing put on a clock net)::
+
+    3519 clock cells, 44431.0 um2
+    cells sg13g2_buf_16 15, sg13g2_buf_8 50, sg13g2_buf_4 640, sg13g2_buf_2 743,
+          sg13g2_buf_1 1583, sg13g2_slgcp_1 488
+    levels 1-4: trunk and root, sg13g2_buf_16 | 5: 5 x16, 3 x8 | 6: 6 x16, 30 x8, 27 x4, 1 x2
+    level 7: 488 gates, 15 x1 | 8 (drivers): 17 x8, 279 x4, 135 x2, 72 x1
+    level 9 (leaves): 334 x4, 607 x2, 1,496 x1
+    8831 sinks behind 9 clock cells
+    wire: port 18 um, inner 114,171 um, gate output 5,585 um, leaf 121,516 um
+    power by level (mW): 1-4 0.233, 5 0.494, 6 1.726, 7 1.830 (gates 1.793),
+          8 1.690, 9 4.444; estimate 10.418 mW at the typical corner
+          (sign-off command: 10.432 mW)
+
+The clock tree's wires are in ``runs/r10_clock.png`` (r10's final database,
+drawn with the command that ``flow/finish.tcl`` now runs) and the routed
+block in ``runs/r10_route.png``.
+
+Still open
+----------
+
+- Skew at the slow corner: 0.473 ns against the target of 0.45 ns, from one
+  routed attempt (the t8 structure). The spread is set at both ends: the
+  free west port registers, one driver and a buffer in a gate's place,
+  arrive earliest (1.596 ns), the averager's ``g_mask[12]`` registers latest
+  (2.069 ns), and the slow-corner estimate at the tree stage came out 0.03 ns
+  low against the extracted wires. Not yet tried: balancing the leaves to the
+  tree's extremes rather than to the median, and the same guard on the leaf
+  slews at the tree stage, which the ECO now applies after routing.
+- The release run for 1.1: a clean ``make signoff`` at one commit with
+  ``--record`` and then ``--release``, and the documents and views taken to
+  its figures.
