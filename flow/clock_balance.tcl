@@ -166,4 +166,143 @@ proc balance_tree {} {
   set weak [lrange $size_ladder 0 2]
   balance "drivers" $gate_drivers [output_pins $gate_drivers] $weak
   balance "leaves" $leaf_buffers [output_pins $leaf_buffers] $weak
+  balance_tails
+}
+
+# The pass above balances each level to its own median, so the sinks' arrivals keep two tails (t8: 1.709 to
+# 2.150 ns with most sinks within 1.90 to 2.10 ns at the tree stage). The early tail is the sinks whose
+# branch is lightly loaded at every stage: a free register alone on its leaf, driver and gate-level buffer,
+# all already the weakest buffer. The late tail is the gates whose driver spreads eight leaves over 300 um
+# or more, with the driver capped at the four-fold buffer. This last pass works on the sinks themselves: a
+# leaf whose sinks lie beyond the tail bound from the sinks' median moves one step, or its driver does
+# where the driver's own output is out of line with the other drivers'. Below the weakest buffer the
+# ladder goes on with the kit's delay cells, whose output stage is the weakest buffer's, and above the
+# four-fold buffer to the eight-fold one. A round that leaves the sinks' spread wider is undone, and the
+# pass stops there.
+set tail_ladder {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tail_bound 0.10
+set tail_rounds 8
+dict set load_limits sg13g2_dlygate4sd1_1 28
+dict set load_limits sg13g2_dlygate4sd2_1 28
+
+# Slow-corner arrivals at the sinks of a leaf buffer's output, in ns
+proc leaf_sink_arrivals {buffer} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/X]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set late ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[string first " func_slow " " [$path tag] "] >= 0} {
+        set late [expr {$late eq "" ? [$path arrival] : max($late, [$path arrival])}]
+      }
+    }
+    $paths finish
+    if {$late eq ""} {
+      error "clock_tree: no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {$late * 1e9}]
+  }
+  return $arrivals
+}
+
+# Move buffer one step along the tail ladder (step 1 stronger, -1 weaker), within the load limits; 1 if moved
+proc tail_step {buffer step} {
+  global tail_ladder load_limits
+  set index [expr {[lsearch $tail_ladder [[$buffer getMaster] getName]] + $step}]
+  if {$index < 0 || $index >= [llength $tail_ladder]} {
+    return 0
+  }
+  set master [lindex $tail_ladder $index]
+  if {$step < 0 && [net_load $buffer] > [dict get $load_limits $master]} {
+    return 0
+  }
+  resize_buffer $buffer $master
+  return 1
+}
+
+proc balance_tails {} {
+  global leaf_buffers gate_drivers tail_bound tail_rounds balance_tolerance
+  # Each leaf's driver, found through the leaf's input net
+  set driver_of [dict create]
+  foreach driver $gate_drivers {
+    foreach pin [[[$driver findITerm X] getNet] getITerms] {
+      if {[$pin isInputSignal]} {
+        dict set driver_of [[$pin getInst] getName] $driver
+      }
+    }
+  }
+  set best_spread ""
+  for {set round 1} {$round <= $tail_rounds + 1} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set leaf_arrivals [dict create]
+    set all {}
+    foreach leaf $leaf_buffers {
+      set arrivals [leaf_sink_arrivals $leaf]
+      dict set leaf_arrivals $leaf $arrivals
+      lappend all {*}$arrivals
+    }
+    set all [lsort -real $all]
+    set median [lindex $all [expr {[llength $all] / 2}]]
+    set spread [expr {[lindex $all end] - [lindex $all 0]}]
+    puts [format "clock_tree: tails round %d, sinks %d, median %.3f ns, %.3f to %.3f ns, spread %.3f ns" $round \
+      [llength $all] $median [lindex $all 0] [lindex $all end] $spread]
+    if {$best_spread ne "" && $spread >= $best_spread} {
+      # Undo the last round and stop
+      dict for {name master} $best_masters {
+        set inst [[ord::get_db_block] findInst $name]
+        if {[[$inst getMaster] getName] ne $master} {
+          resize_buffer $inst $master
+        }
+      }
+      estimate_parasitics -placement
+      puts [format "clock_tree: tails round %d undone, spread back to %.3f ns" $round $best_spread]
+      break
+    }
+    set best_spread $spread
+    set best_masters [dict create]
+    foreach inst [concat $leaf_buffers $gate_drivers] {
+      dict set best_masters [$inst getName] [[$inst getMaster] getName]
+    }
+    if {$round > $tail_rounds} {
+      break
+    }
+    # Drivers' outputs, to tell a driver out of line from a leaf out of line
+    set driver_arrival [dict create]
+    foreach driver $gate_drivers {
+      dict set driver_arrival $driver [slow_arrival [$driver getName]/X]
+    }
+    set sorted [lsort -real [dict values $driver_arrival]]
+    set driver_median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set moved_drivers {}
+    set moved 0
+    dict for {leaf arrivals} $leaf_arrivals {
+      set late [expr {[tcl::mathfunc::max {*}$arrivals] > $median + $tail_bound}]
+      set early [expr {[tcl::mathfunc::min {*}$arrivals] < $median - $tail_bound}]
+      if {$late == $early} {
+        continue
+      }
+      set step [expr {$late ? 1 : -1}]
+      set driver [expr {[dict exists $driver_of [$leaf getName]] ? [dict get $driver_of [$leaf getName]] : ""}]
+      if {$driver ne "" && $driver in $moved_drivers} {
+        continue
+      }
+      # The driver moves where its own output lies on the same side of the drivers' median as the leaf's sinks
+      if {$driver ne "" && $step * ([dict get $driver_arrival $driver] - $driver_median) > $balance_tolerance &&
+          [tail_step $driver $step]} {
+        lappend moved_drivers $driver
+        incr moved
+      } elseif {[tail_step $leaf $step]} {
+        incr moved
+      }
+    }
+    puts "clock_tree: tails round $round, [llength $moved_drivers] drivers and [expr {$moved - [llength $moved_drivers]}] leaves resized"
+    if {!$moved} {
+      break
+    }
+  }
 }

@@ -89,12 +89,14 @@ foreach net [$block getNets] {
 # the slow one here (r10: 0.270 ns slow for 167.8 ps typical), and the tree stage sizes leaves from an
 # estimate of their wire. A resized leaf keeps its place and nets; legalization and rerouting follow below.
 set clock_slew_limit 0.20
-set leaf_ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# The next stronger output stage for each leaf cell; the tree stage's delay cells have the weakest buffer's
+set leaf_upsize {sg13g2_dlygate4sd2_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_2
+  sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
 sta::set_cmd_scene [sta::find_scene func_slow]
 set upsized 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^clock_.*_leaf_\d+$} [$inst getName]] || [set index [lsearch $leaf_ladder $master]] < 0} {
+  if {![regexp {^clock_.*_leaf_\d+$} [$inst getName]]} {
     continue
   }
   set worst 0.0
@@ -103,11 +105,14 @@ foreach inst [$block getInsts] {
       set worst [expr {max($worst, [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max_rise])}]
     }
   }
-  if {$worst > $clock_slew_limit && $index + 1 < [llength $leaf_ladder]} {
-    set bigger [lindex $leaf_ladder [expr {$index + 1}]]
+  if {$worst > $clock_slew_limit && [dict exists $leaf_upsize $master]} {
+    set bigger [dict get $leaf_upsize $master]
     puts [format "eco: clock leaf %s, sink slew %.3f ns at the slow corner, %s to %s" [$inst getName] $worst $master $bigger]
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
     incr upsized
+  } elseif {$worst > $clock_slew_limit} {
+    puts [format "eco: clock leaf %s, sink slew %.3f ns at the slow corner, already %s, the strongest leaf" \
+      [$inst getName] $worst $master]
   }
 }
 puts "eco: $upsized clock leaves upsized for their sinks' slew"
