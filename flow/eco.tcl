@@ -76,7 +76,7 @@ foreach net [$block getNets] {
     incr loads
     set pin_box [$pin getBBox]
     set distance [expr {abs([$pin_box xMin] - [$box xMin]) + abs([$pin_box yMin] - [$box yMin])}]
-    if {$distance > $clock_reach && ![string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+    if {$distance > $clock_reach && ![regexp {^sg13g2_(buf|dlygate4sd[123])_} [[[$pin getInst] getMaster] getName]]} {
       puts "eco: clock sink [[$pin getInst] getName] lies [ord::dbu_to_microns $distance] um from its driver"
     }
   }

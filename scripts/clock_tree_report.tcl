@@ -39,7 +39,9 @@ set period [expr {$clock_period_ps * 1e-12}]
 
 # Walk the tree from the clock pin: each cell's level (the trunk's first repeater is 1), master and class
 proc is_gate {inst} { string match sg13g2_*lgcp_* [[$inst getMaster] getName] }
-proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+# The tree's cells with one input A and one output X: buffers, and the delay cells that the cts stage may put
+# in a light branch
+proc is_buffer {inst} { regexp {^sg13g2_(buf|dlygate4sd[123])_\d+$} [[$inst getMaster] getName] }
 set port_net [[$block findBTerm clk] getNet]
 set queue [list [list $port_net 0]]
 set cells {}
