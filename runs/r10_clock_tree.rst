@@ -144,6 +144,12 @@ committed flow.
      - 0.488 / 0.237
      - 1.709 to 2.197
      - 10.98
+   * - t10
+     - t8's sized tree with a last pass on the sinks' own arrivals: leaf or driver one step where a leaf's sinks lie over 0.10 ns from the sinks' median, delay cells below x1, x8 above x4 (commit 6ea34bd)
+     - 15 x16, 56 x8, 633 x4, 717 x2, 1,519 x1, 86 delay sd1, 5 delay sd2
+     - 0.199 / 0.164
+     - 1.902 to 2.101
+     - 10.50
 
 What the trials showed:
 
@@ -162,6 +168,15 @@ What the trials showed:
   the levels above the gates and gives the free registers the gates' depth.
 - t9: letting leaves and drivers take sg13g2_buf_8 loaded the level above
   and oscillated; it was dropped.
+
+- t10 (after r10, below): the tails that t8 left, a free register alone on
+  its leaf, driver and gate-level buffer at 1.709 ns and the gates whose
+  four-fold driver spreads eight leaves over 300 um or more at 2.150 ns, were
+  pulled to within 0.10 ns of the sinks' median in three rounds (48 drivers
+  and 33 leaves resized in the first). The pass ran on t8's sized database
+  with ``balance_tails`` alone (trial t10q); the tree report then counted 91
+  delay cells, after ``scripts/clock_tree_report.tcl`` had first walked past
+  them as sinks (fixed in commit 1e9ec40).
 
 t8 met all three figures at the tree stage (skew 0.442 ns against 0.45,
 latest insertion 2.150 ns against 2.2, 10.4 mW against 20), and the full flow
