@@ -166,7 +166,10 @@ if {[llength $buffered]} {
   global_connect
   detailed_placement
 }
-repair_timing -setup -setup_margin 0.05 -skip_buffering
+# No buffer removal on the routed block: removing a buffer joins two routed nets, and the resizer then builds
+# the joined net from the global routes, which stopped r11b's first round with RSZ-0074 on the stall's fanout
+# net24321 (its driver and one load share a routing cell). Sizing, pin swaps and cloning remain.
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 set after [net_pins]
