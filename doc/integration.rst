@@ -10,10 +10,10 @@ behaviour are specified in the interface document, which you should read
 alongside.
 
 The block is not signed off. Every figure below names the run that produced
-it. They come from r09, the release run: one ``make signoff`` from a fresh
-clone into an empty build folder, whose views were written by the ``views``
-stage of this repository. Its final database is the same as r08's, byte
-for byte. The pin map and the port timing table are generated files, so
+it. They come from r13, the release run of release 1.1, which was one
+``make signoff`` from a fresh clone into an empty build folder at commit
+195047c. Its views were written by the ``views`` stage of this repository.
+The pin map and the port timing table are generated files, so
 after a new run you rebuild them with
 ``make views-doc RUN=<run>`` and replace the other figures from that run's
 reports.
@@ -64,47 +64,49 @@ workload's power:
      - left for the chip, to the block's stripes
      - run
    * - ``VDD``
-     - 0.803 mV
-     - 0.067%
-     - 35.1 mV (2.93%)
-     - r09
+     - 0.753 mV
+     - 0.063%
+     - 35.2 mV (2.93%)
+     - r13
    * - ``VSS``
-     - 0.925 mV
-     - 0.077%
-     - 35.0 mV (2.92%)
-     - r09
+     - 0.551 mV
+     - 0.046%
+     - 35.4 mV (2.95%)
+     - r13
 
 Your grid therefore must keep the drop from the supply to every one of the
-block's stripes within 35.0 mV on each rail.
+block's stripes within 35.2 mV on ``VDD`` and 35.4 mV on ``VSS``.
 
 Power
 -----
 
 On the testbench's sustained workload (typical corner, 1.2 V and 25 C,
-functional mode at 7.14 ns), the block draws 71.945 mW (r09). Glitch power is
+functional mode at 7.14 ns), the block draws 47.483 mW (r13). Glitch power is
 left out, because the activity comes from a simulation without cell delays.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW, r09)
+     - power (mW, r13)
    * - clock network
-     - 34.72
+     - 10.50
    * - flip-flops
-     - 19.76
+     - 19.51
    * - combinational logic
      - 9.71
    * - SRAM macros
      - 7.76
-   * - total (internal 53.94, switching 17.99, leakage 0.02)
-     - 71.95
+   * - total (internal 33.82, switching 13.65, leakage 0.01)
+     - 47.48
 
 Clock
 -----
 
 ``clk`` enters at the middle of the south edge and drives the block's own
-tree, which includes 208 clock gates (``sg13g2_slgcp_1``). Port budgets are
+tree of 3,519 clock cells (r13). The tree contains 488 clock gates
+(``sg13g2_slgcp_1``), which are the 208 gates of the RTL and 280 copies of
+them placed at the groups of sinks that they drive. Port budgets are
 counted from the mean clock arrival at the block's registers, so you should
 treat ``clk`` as a sink whose insertion delay is that mean and balance your
 registers that talk to the block against it.
@@ -117,31 +119,34 @@ registers that talk to the block against it.
      - fast (1.32 V, -40 C)
      - run, source
    * - mean arrival at the registers
-     - 2.690 ns
-     - 1.190 ns
-     - r09, sign-off command
+     - 1.824 ns
+     - 0.772 ns
+     - r13, sign-off command
    * - insertion, earliest to latest sink
-     - 2.602 to 3.159 ns
-     - 1.134 to 1.364 ns
-     - r09, ``scripts/clock_skew.tcl``
+     - 1.749 to 2.080 ns
+     - 0.742 to 0.851 ns
+     - r13, ``scripts/clock_skew.tcl``
    * - skew over all sinks, SRAMs included (limit 0.6 ns)
-     - 0.557 ns
-     - 0.230 ns
-     - r09, ``scripts/clock_skew.tcl``
+     - 0.331 ns
+     - 0.109 ns
+     - r13, ``scripts/clock_skew.tcl``
    * - skew over the port registers (limit 0.5 ns)
-     - 0.307 ns
-     - 0.122 ns
-     - r09, sign-off command
+     - 0.152 ns
+     - 0.045 ns
+     - r13, sign-off command
    * - clock tree path in the timing model, min to max
-     - 2.372 to 2.903 ns
-     - 1.049 to 1.268 ns
-     - r09, ``pimd_<corner>.lib``
+     - 1.635 to 1.950 ns
+     - 0.696 to 0.800 ns
+     - r13, ``pimd_<corner>.lib``
 
-The skew over all sinks met its limit in r09, where the clock tree stage
-feeds each far sink through buffers from a net of its own clock at its
-neighbours' latency, and the ECO adds no clock buffer. In r07 the ECO's own
-clock buffers had made the farthest registers and the SRAMs up to 0.5 ns
-late (0.836 ns of skew). The port registers stay within their own limit.
+The tree is built by the flow's own tree stage. Each leaf buffer drives at
+most 8 sinks within 60 um, and each clock gate, or a copy of it, is placed at
+its group of sinks together with a driver. The buffers are sized by their
+load and arrival. A last pass on the sinks' arrivals then moves a leaf or its
+driver by one size, and the kit's delay cells serve as the weakest sizes. The
+ECO adds no clock buffer and only upsizes the leaves whose sinks see a high
+slew. In r13 the skew over all sinks and the skew over the port registers
+both met their limits.
 
 Port budgets
 ------------
@@ -192,8 +197,8 @@ For these budgets, your side must provide the following:
 
 ``m_rpt_tready`` and ``m_res_tready`` are the only inputs that do not go
 straight into a register. Each drives its output stage's load enable through
-one level of logic at the east edge, and the closest of them leaves 0.371 ns
-of setup slack at the slow corner against its 3.2 ns budget (r09).
+one level of logic at the east edge, and the closest of them leaves 0.290 ns
+of setup slack at the slow corner against its 3.2 ns budget (r13).
 
 The table below gives the block's side of each interface at the block's pins,
 relative to the clock edge at ``clk``, with 5% derates and without
@@ -227,7 +232,7 @@ block writes zeros to its four memories in 256 cycles, and every ``tready``
 stays low until that has finished. The first ``tready`` rises no later than
 300 cycles after ``rst_n`` rises. ``rst_n`` may come from an asynchronous
 source. Inside the block its path to the synchronizer is held to 3.5 ns
-without clock latency (recovery slack 3.09 ns at the slow corner, r09). Hold
+without clock latency (recovery slack 3.13 ns at the slow corner, r13). Hold
 ``rst_n`` high during test.
 
 Scan
@@ -247,14 +252,14 @@ the gates' test enable (``SCE``). Shift at 25 MHz with ``rst_n`` high.
      - run
    * - 0 to 6
      - 1,104 each
-     - r09
+     - r13
    * - 7
      - 1,097
-     - r09
+     - r13
 
 The order of the flip-flops in each chain is that of the netlist
 ``pimd.v``. No scan DEF is written, and ``scripts/scan_shift.tcl`` traces
-the chains in the database. On r09, a pattern of 2,224 cycles was shifted
+the chains in the database. On r13, a pattern of 2,224 cycles was shifted
 through all eight chains in a simulation of the netlist (``make scan-sim``).
 
 SRAM settings
@@ -320,8 +325,8 @@ model's setup and hold figures at every input to flat timing at the same
 corner within 5 ps, and its clock-to-output figures within 40 ps at 20 fF.
 Clock-to-output needs the larger tolerance because the model gives each
 output the table of its driving cell, which leaves out the resistance of the
-wire to the pin under the load. On r09 the largest clock-to-output
-difference was 17 ps at the slow corner and 6 ps at the fast corner, with
+wire to the pin under the load. On r13 the largest clock-to-output
+difference was 12 ps at the slow corner and 4 ps at the fast corner, with
 the model early.
 
 Using the timing models
@@ -338,19 +343,18 @@ time its ports flat with ``pimd.v`` and the corner's SPEF instead:
 .. list-table::
    :header-rows: 1
 
-   * - what the model leaves out (r09, worst port)
+   * - what the model leaves out (r13, worst port)
      - slow
      - fast
    * - setup, on inputs (``m_rpt_tready``)
-     - 0.264 ns
-     - 0.109 ns
-   * - hold, on inputs (``s_cfg_tvalid``)
-     - 0.175 ns
-     - 0.075 ns
-   * - earliest output before the model's arc, for your hold checks
-       (``s_spec_tready``)
-     - 0.200 ns
+     - 0.219 ns
      - 0.085 ns
+   * - hold, on inputs (``s_cfg_tvalid``)
+     - 0.129 ns
+     - 0.053 ns
+   * - earliest output before the model's arc, for your hold checks
+     - 0.147 ns (``s_smp_tready``)
+     - 0.060 ns (``scan_out[0]``)
 
 The models cover the functional mode only, with ``scan_en`` at 0, so they
 have no arc on ``scan_en``. Time the shift mode from ``pimd_shift.sdc`` with
@@ -361,14 +365,15 @@ What was not checked on the block
 ---------------------------------
 
 * DRC ran with the kit's main and extra rules but not with its density rules
-  (r09), because the sign-off command does not run them. Fill was inserted
+  (r13), because the sign-off command does not run them. Fill was inserted
   by ``make finish``, but the block's metal density is not verified, so you
   should run the density rules on the chip with the block in place.
 * The insides of the SRAM macros were not checked by DRC or LVS. The
   sign-off command treats the kit's macros as black boxes and checks only
   their edges and that their layout matches the kit's own GDS.
 * Each loaded SRAM output drives one buffer placed under its pin. The largest
-  SRAM output load is 11.86 fF, at ``u_generator.u_list.u_macro/A_DOUT[15]``,
-  against the 64 fF limit at the slow corner (r09).
+  SRAM output load is 9.785 fF, at
+  ``u_dwell.u_integrators.u_macro/A_DOUT[16]``, against the 64 fF limit at
+  the slow corner (r13).
 * ``make views-check`` reads the abstract, not the GDS, for the layers used.
-  The sign-off command found no net above TopMetal1 in the layout (r09).
+  The sign-off command found no net above TopMetal1 in the layout (r13).

@@ -7,7 +7,7 @@ Slack is in ns at the slow corner in functional mode, with 5% derates and
 the worst hold slack at the fast corner. Area is the standard-cell area after
 synthesis as OpenROAD counts it from the cell outlines, without the
 330,031 um2 of the four macros. ``runs/signoff.csv`` holds the main figures
-of r09, written by ``signoff run signoff/pimd.toml --record`` in ``make
+of r13, written by ``signoff run signoff/pimd.toml --record`` in ``make
 signoff``, which the ``record`` check of later runs compares against.
 
 .. list-table::
@@ -108,4 +108,28 @@ signoff``, which the ``record`` check of later runs compares against.
      - see record
      - 0
      - not run
+     - 838,008
+   * - `r11 <r11_signoff.rst>`_
+     - make signoff from a clean checkout with the t8 tree
+     - +0.058
+     - 0.000
+     - +0.064
+     - 0
+     - 0 markers
+     - 838,008
+   * - `r12 <r12_tail_pass.rst>`_
+     - the tail pass; ECO stopped by RSZ-0074, then make signoff after the fix
+     - +0.035
+     - 0.000
+     - +0.064
+     - 0
+     - 0 markers
+     - 838,008
+   * - `r13 <r13_release.rst>`_
+     - make signoff and release run, release 1.1
+     - +0.035
+     - 0.000
+     - +0.064
+     - 0
+     - 0 markers
      - 838,008

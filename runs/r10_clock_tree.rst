@@ -335,17 +335,12 @@ The clock tree's wires are in ``runs/r10_clock.png`` (r10's final database,
 drawn with the command that ``flow/finish.tcl`` now runs) and the routed
 block in ``runs/r10_route.png``.
 
-Still open
+Afterwards
 ----------
 
-- Skew at the slow corner: 0.473 ns against the target of 0.45 ns, from one
-  routed attempt (the t8 structure). The spread is set at both ends: the
-  free west port registers, one driver and a buffer in a gate's place,
-  arrive earliest (1.596 ns), the averager's ``g_mask[12]`` registers latest
-  (2.069 ns), and the slow-corner estimate at the tree stage came out 0.03 ns
-  low against the extracted wires. Not yet tried: balancing the leaves to the
-  tree's extremes rather than to the median, and the same guard on the leaf
-  slews at the tree stage, which the ECO now applies after routing.
-- The release run for 1.1: a clean ``make signoff`` at one commit with
-  ``--record`` and then ``--release``, and the documents and views taken to
-  its figures.
+The skew at the slow corner of r10 and r10b, 0.473 ns against the target of
+0.45 ns, was the t8 structure's. The tail pass of trial t10 went through the
+full flow in r12 and r13: 0.331 ns at the slow corner and 0.109 ns at the
+fast one on the extracted wires, and release 1.1 (``runs/r13_release.rst``).
+r11 repeated r10b's figures from a clean checkout of the t8 flow
+(``runs/r11_signoff.rst``).
