@@ -4,7 +4,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD := build/pimd
+# Speed grade in MHz; a grade other than the default builds in a folder of its own
+DEFAULT_GRADE := 140
+GRADE ?= $(DEFAULT_GRADE)
+BUILD := build/pimd$(if $(filter $(DEFAULT_GRADE),$(GRADE)),,_$(GRADE))
+FUNC_SDC := flow/constraints/$(if $(filter 140,$(GRADE)),func.sdc,func_$(GRADE).sdc)
+export PIMD_GRADE := $(GRADE)
+export PIMD_BUILD := $(BUILD)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_init -exit
@@ -12,9 +18,10 @@ export QT_QPA_PLATFORM := offscreen
 
 # Sources come from design.json once it exists
 RTL := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
-COMMON := flow/settings.tcl flow/open.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+COMMON := flow/settings.tcl flow/open.tcl $(FUNC_SDC) flow/constraints/shift.sdc
 
-.PHONY: synth floorplan scan place tree cts route finish eco views signoff check-floorplan check-floorplan-test clean FORCE
+.PHONY: synth floorplan scan place tree cts route finish eco views signoff check-floorplan check-floorplan-test clean \
+  grade-files grade-files-check FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -109,7 +116,7 @@ $(BUILD)/final.gds: $(STAMPS)/finish.hash
 
 # Write each corner's views and each mode's constraints in a session of its own
 $(STAMPS)/views.hash: $(BUILD)/final.gds FORCE
-	$(call stamp,$@,$(BUILD)/final.odb flow/views.tcl flow/settings.tcl flow/constraints/func.sdc flow/constraints/shift.sdc)
+	$(call stamp,$@,$(BUILD)/final.odb flow/views.tcl flow/settings.tcl $(FUNC_SDC) flow/constraints/shift.sdc)
 
 $(BUILD)/views/pimd.lef: $(STAMPS)/views.hash
 	$(call run,views_slow,env VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
@@ -147,4 +154,17 @@ check-floorplan-test: $(BUILD)/place.odb
 clean:
 	rm -rf $(BUILD)
 
-FORCE:
+# Write the 150 MHz grade's functional constraints and design file, which differ from the 140 MHz ones in the
+# period alone, and show that the committed copies are current
+GRADE_FILES := flow/constraints/func_150.sdc design_150.json
+
+grade-files:
+	$(PYTHON) scripts/grade_files.py --period 6.66 --grade 150 --out .
+
+grade-files-check:
+	@mkdir -p $(BUILD)/grade
+	@$(PYTHON) scripts/grade_files.py --period 6.66 --grade 150 --out $(BUILD)/grade
+	@for file in $(GRADE_FILES); do \
+	  cmp $$file $(BUILD)/grade/$$file || { echo "grade-files-check: FAIL $$file differs from its generator's"; exit 1; }; \
+	done
+	@echo "grade-files-check: PASS $(GRADE_FILES) are current"

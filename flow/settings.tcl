@@ -1,8 +1,10 @@
 # Flow settings
 
-# Design
+# Design and speed grade. make passes the grade and its build folder; a grade other than the default builds
+# in a folder of its own.
 set design_name pimd
-set build_dir build/$design_name
+set grade [expr {[info exists ::env(PIMD_GRADE)] ? $::env(PIMD_GRADE) : 140}]
+set build_dir [expr {[info exists ::env(PIMD_BUILD)] ? $::env(PIMD_BUILD) : "build/$design_name"}]
 set report_dir $build_dir/reports
 set thread_count 8
 
@@ -23,12 +25,12 @@ set rc_script $platform_dir/setRC.tcl
 set site_name CoreSite
 
 # Constraints
-set func_sdc flow/constraints/func.sdc
+set func_sdc [dict get {140 flow/constraints/func.sdc 150 flow/constraints/func_150.sdc} $grade]
 set shift_sdc flow/constraints/shift.sdc
 
 # Synthesis
 set rtl_default {rtl/*.sv}
-set clock_period_ps 7140
+set clock_period_ps [dict get {140 7140 150 6660} $grade]
 set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 set abc_driver sg13g2_buf_4

@@ -18,6 +18,13 @@ signoff run signoff/pimd.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci-function > build/ci/function.log 2>&1 &
 function_job=$!
 
+# Check the 150 MHz grade's generated files and its configuration
+echo "== 150 MHz grade files and configuration"
+make grade-files-check
+if ! signoff run signoff/pimd_150.toml --only lock,design --out build/signoff/ci-grade-150; then
+  failures=$((failures + 1))
+fi
+
 # Run the flow through placement
 echo "== flow through placement"
 make place
