@@ -439,23 +439,34 @@ module pimd_averager (
     end
   end
 
-  // The update register holds the word at stage 3 time if the bin now in
-  // stage 3 belongs to it, or if it already does and stage 3 is empty.
   always_ff @(posedge gclk_stage3_data or negedge rst_n) begin
     if (!rst_n) begin
-      stage3_bin         <= 9'd0;
-      stage3_end         <= 1'b0;
-      stage3_read        <= 1'b0;
-      stage3_use_updated <= 8'd0;
-      stage3_forward     <= 8'd0;
-      stage3_shift       <= 4'd0;
+      stage3_bin   <= 9'd0;
+      stage3_end   <= 1'b0;
+      stage3_read  <= 1'b0;
+      stage3_shift <= 4'd0;
     end else begin
-      stage3_bin         <= stage2_bin;
-      stage3_end         <= stage2_end;
-      stage3_read        <= stage2_read;
-      stage3_use_updated <= {8{stage3_valid ? (stage3_bin[8:1] == stage2_bin[8:1]) : updated_hit2}};
-      stage3_forward     <= {8{updated_hit2 | stage2_forward}};
-      stage3_shift       <= shift_copy;
+      stage3_bin   <= stage2_bin;
+      stage3_end   <= stage2_end;
+      stage3_read  <= stage2_read;
+      stage3_shift <= shift_copy;
+    end
+  end
+
+  // The update register holds the word at stage 3 time if the bin now in
+  // stage 3 belongs to it, or if it already does and stage 3 is empty. Each
+  // byte of the operand gets its own copy of both selects, written as a
+  // register of its own because synthesis cuts a replicated vector down to
+  // one bit.
+  for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_select
+    always_ff @(posedge gclk_stage3_data or negedge rst_n) begin
+      if (!rst_n) begin
+        stage3_use_updated[byte_index] <= 1'b0;
+        stage3_forward[byte_index]     <= 1'b0;
+      end else begin
+        stage3_use_updated[byte_index] <= stage3_valid ? (stage3_bin[8:1] == stage2_bin[8:1]) : updated_hit2;
+        stage3_forward[byte_index]     <= updated_hit2 | stage2_forward;
+      end
     end
   end
 
@@ -477,17 +488,12 @@ module pimd_averager (
   // Average update, one datapath per half
 
   logic [63:0] operand;
-  logic [32:0] low_difference;
-  logic [32:0] high_difference;
-  logic [31:0] low_step;
-  logic [31:0] high_step;
-  logic [31:0] low_average;
-  logic [31:0] high_average;
+  logic [31:0] data_step;
+  logic [14:0] remainder_mask;
+  logic [31:0] new_average [2];
   logic [63:0] new_word;
 
-  // Each byte of the operand has its own copy of the selects, so that no
-  // select drives the whole word through a buffer tree. Synthesis keeps the
-  // copies apart.
+  // select the old word by byte
   always_comb begin
     for (int byte_index = 0; byte_index < 8; byte_index++) begin
       if (stage3_use_updated[byte_index]) begin
@@ -500,15 +506,32 @@ module pimd_averager (
     end
   end
 
-  assign low_difference  = {1'b0, stage3_data} - {1'b0, operand[31:0]};
-  assign low_step        = 32'($signed(low_difference) >>> stage3_shift);
-  assign low_average     = operand[31:0] + low_step;
+  // shift the bin and mask the bits it drops
+  assign data_step      = stage3_data >> stage3_shift;
+  assign remainder_mask = ~(15'h7FFF << stage3_shift);
 
-  assign high_difference = {1'b0, stage3_data} - {1'b0, operand[63:32]};
-  assign high_step       = 32'($signed(high_difference) >>> stage3_shift);
-  assign high_average    = operand[63:32] + high_step;
+  // The new average is computed as old - (old >> shift) + (bin >> shift) -
+  // borrow, which equals old + ((bin - old) >>> shift) but lets both shifts
+  // start from registers side by side. The borrow is set when the bits that
+  // the shift drops from the bin are below those it drops from the old value.
+  for (genvar half = 0; half < 2; half++) begin : g_update
+    logic [31:0] old_average;
+    logic [31:0] old_step;
+    logic        borrow;
+    logic [31:0] partial_sum;
+    logic [30:0] partial_carry;
 
-  assign new_word = stage3_bin[0] ? {high_average, operand[31:0]} : {operand[63:32], low_average};
+    assign old_average = operand[32 * half +: 32];
+    assign old_step    = ~(old_average >> stage3_shift);
+    assign borrow      = (stage3_data[14:0] & remainder_mask) < (old_average[14:0] & remainder_mask);
+
+    // reduce three terms to two, borrow as carry-in
+    assign partial_sum       = old_average ^ old_step ^ data_step;
+    assign partial_carry     = 31'((old_average & old_step) | (old_average & data_step) | (old_step & data_step));
+    assign new_average[half] = partial_sum + {partial_carry, ~borrow};
+  end
+
+  assign new_word = stage3_bin[0] ? {new_average[1], operand[31:0]} : {operand[63:32], new_average[0]};
 
   // Stage 4, update register
 
