@@ -5,10 +5,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # Speed grade in MHz; a grade other than the default builds in a folder of its own
-DEFAULT_GRADE := 140
+DEFAULT_GRADE := 150
 GRADE ?= $(DEFAULT_GRADE)
 BUILD := build/pimd$(if $(filter $(DEFAULT_GRADE),$(GRADE)),,_$(GRADE))
 FUNC_SDC := flow/constraints/$(if $(filter 140,$(GRADE)),func.sdc,func_$(GRADE).sdc)
+FUNC_PERIOD := $(if $(filter 140,$(GRADE)),7.14,6.66)
 export PIMD_GRADE := $(GRADE)
 export PIMD_BUILD := $(BUILD)
 STAMPS := $(BUILD)/stamps

@@ -3,7 +3,7 @@
 # Design and speed grade. make passes the grade and its build folder; a grade other than the default builds
 # in a folder of its own.
 set design_name pimd
-set grade [expr {[info exists ::env(PIMD_GRADE)] ? $::env(PIMD_GRADE) : 140}]
+set grade [expr {[info exists ::env(PIMD_GRADE)] ? $::env(PIMD_GRADE) : 150}]
 set build_dir [expr {[info exists ::env(PIMD_BUILD)] ? $::env(PIMD_BUILD) : "build/$design_name"}]
 set report_dir $build_dir/reports
 set thread_count 8

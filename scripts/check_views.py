@@ -13,7 +13,7 @@ from pathlib import Path
 TOLERANCE_NS = {"setup": 0.005, "hold": 0.005, "clock_to_output_max": 0.040}
 
 CORNERS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0)}
-MODE_PERIODS = {"func": 7.14, "shift": 40.0}
+SHIFT_PERIOD = 40.0
 OUTPUT_LOAD_PF = 0.020
 
 failures = []
@@ -326,14 +326,14 @@ def read_flat(path):
 
 # Other views
 
-def check_files(views, gds):
+def check_files(views, gds, periods):
     expected = ["pimd.lef", "pimd.v", "pimd_func.sdc", "pimd_shift.sdc"]
     expected += [f"pimd_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     for name in expected:
         path = views / name
         report(path.is_file() and path.stat().st_size > 0, f"{path} is there")
     report(Path(gds).is_file() and Path(gds).stat().st_size > 0, f"{gds} is there")
-    for mode, period in MODE_PERIODS.items():
+    for mode, period in periods.items():
         path = views / f"pimd_{mode}.sdc"
         text = path.read_text() if path.is_file() else ""
         match = re.search(r"create_clock -name clk -period ([\d.]+) \[get_ports \{clk\}\]", text)
@@ -359,12 +359,13 @@ def main():
     parser.add_argument("--gds", default="build/pimd/final.gds")
     parser.add_argument("--flat", default="build/pimd/reports/port_timing.tsv")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--func-period", type=float, required=True)
     arguments = parser.parse_args()
     views = Path(arguments.views)
     print(f"check_views: {views} against {arguments.flat}", flush=True)
 
     try:
-        check_files(views, arguments.gds)
+        check_files(views, arguments.gds, {"func": arguments.func_period, "shift": SHIFT_PERIOD})
         settings = read_settings(arguments.settings)
         needed = ["west_pins", "east_pins", "south_pins", "horizontal_pin_layer", "vertical_pin_layer",
                   "supply_top_layer", "chip_layer", "track_layers", "topmetal1_stripe"]

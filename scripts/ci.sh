@@ -42,9 +42,11 @@ make scan-sim scan-sim-test SCAN_DB=build/pimd/place.odb
 
 # Judge constraints on the placed database
 echo "== sign-off early checks"
-if ! signoff run signoff/pimd.toml --early build/pimd/place.odb --out build/signoff/ci-early; then
-  failures=$((failures + 1))
-fi
+for config in pimd pimd_150; do
+  if ! signoff run signoff/$config.toml --early build/pimd/place.odb --out build/signoff/ci-early-$config; then
+    failures=$((failures + 1))
+  fi
+done
 
 # Collect the function checks
 echo "== sign-off function checks"

@@ -27,7 +27,8 @@ switch $parasitics {
     estimate_parasitics -global_routing
   }
   extracted {
-    read_spef -corner func_slow $::env(GRADE_SPEF)
+    read_spef -corner func_slow $build_dir/views/pimd_slow.spef
+    read_spef -corner func_fast $build_dir/views/pimd_fast.spef
   }
   default {
     puts "grade_timing: FAIL unknown parasitics $parasitics"

@@ -22,7 +22,7 @@ read_spef -corner func_fast $spef_dir/pimd_fast.spef
 # Constrain the ports as write_timing_model does: delays of 0 against the clock, no drivers and no uncertainty,
 # so that a setup figure is the period less the slack. The functional loads and case stay.
 sta::set_cmd_scene [sta::find_scene func_slow]
-set period 7.14
+set period [expr {$clock_period_ps / 1000.0}]
 create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]

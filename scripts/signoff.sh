@@ -7,11 +7,17 @@ report=build/pimd/reports/own_checks.txt
 mkdir -p build/pimd/reports build/pimd/logs
 : > "$report"
 
-# Run the sign-off command on the final database, at every corner and in every mode
-# and record its figures in runs/signoff.csv for the next run's record check
+# Run the sign-off command on the final database at both grades, each at every corner and in every mode, and
+# record their figures in runs/signoff.csv for the next run's record check
+echo "== signoff run signoff/pimd_150.toml --record, in the background"
+signoff run signoff/pimd_150.toml -j "${SIGNOFF_JOBS:-6}" --record > build/pimd/logs/signoff_150.log 2>&1 &
+grade_job=$!
 echo "== signoff run signoff/pimd.toml --record"
-signoff run signoff/pimd.toml -j "${SIGNOFF_JOBS:-8}" --record 2>&1 | tee build/pimd/logs/signoff.log
-verdict=$(tail -1 build/pimd/logs/signoff.log)
+signoff run signoff/pimd.toml -j "${SIGNOFF_JOBS:-6}" --record 2>&1 | tee build/pimd/logs/signoff.log
+wait "$grade_job"
+echo "== signoff run signoff/pimd_150.toml --record"
+cat build/pimd/logs/signoff_150.log
+verdicts=("$(tail -1 build/pimd/logs/signoff.log)" "$(tail -1 build/pimd/logs/signoff_150.log)")
 
 # Run the project's own checks, each to the end, and note its verdict
 run_check() {
@@ -56,11 +62,13 @@ while read -r name result; do
   fi
 done < "$report"
 
-echo "signoff: $verdict"
-case "$verdict" in
-  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
-  *) failures=$((failures + 1)) ;;
-esac
+for verdict in "${verdicts[@]}"; do
+  echo "signoff: $verdict"
+  case "$verdict" in
+    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+    *) failures=$((failures + 1)) ;;
+  esac
+done
 if [ "$failures" -ne 0 ]; then
   echo "signoff: FAILED, $failures open items are not listed"
   exit 1

@@ -15,7 +15,7 @@ $(PORT_TIMING): $(VIEWS)/pimd.lef scripts/port_timing.tcl
 
 # Hold the abstract to the pin plan and the timing models to flat timing
 views-check: $(PORT_TIMING)
-	@$(PYTHON) scripts/check_views.py --views $(VIEWS) --flat $(PORT_TIMING) | tee $(BUILD)/reports/views-check.txt
+	@$(PYTHON) scripts/check_views.py --views $(VIEWS) --flat $(PORT_TIMING) --func-period $(FUNC_PERIOD) | tee $(BUILD)/reports/views-check.txt
 
 # Copy the views with one file spoilt by a sed script (or removed without one), and require the given failure
 define views_case
@@ -27,7 +27,7 @@ define views_case
 	  sed -f tests/cases/views/$(1).sed $(VIEWS)/$(2) > $(VIEWS_CASES)/$(1)/$(2); \
 	  if cmp -s $(VIEWS)/$(2) $(VIEWS_CASES)/$(1)/$(2); then echo "views-check-test: $(1) changed nothing"; exit 1; fi; \
 	fi
-	@if $(PYTHON) scripts/check_views.py --views $(VIEWS_CASES)/$(1) --flat $(PORT_TIMING) > $(VIEWS_CASES)/$(1).log 2>&1; then \
+	@if $(PYTHON) scripts/check_views.py --views $(VIEWS_CASES)/$(1) --flat $(PORT_TIMING) --func-period $(FUNC_PERIOD) > $(VIEWS_CASES)/$(1).log 2>&1; then \
 	  echo "views-check-test: $(1) not caught"; exit 1; fi
 	@grep -E "$(3)" $(VIEWS_CASES)/$(1).log || { echo "views-check-test: $(1) failed for another reason"; \
 	  grep FAIL $(VIEWS_CASES)/$(1).log; exit 1; }
