@@ -2,11 +2,15 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements before the RTL was
-written, by working concrete cases through it. Every finding below held for
-the plan. The fix is now part of the specification, and each finding has a
-testbench run or a flow run that covers it. Findings R1 to R10 come from the
-first review and S1 to S6 from the second. V1 came up in verification after
-the RTL freeze, and its row says what was run.
+written, by working concrete cases through it. Findings R1 to R10 come from
+the first review and S1 to S6 from the second. Each of them held for the
+plan, its fix is now part of the specification, and a testbench run or a
+flow run covers it. V1 came up in verification after the RTL freeze. V2 to
+V4 came from a review of release 1.1, which read every unit of the RTL
+against the interface and the specification and found three port-visible
+statements that the RTL does not bear out. The documents were corrected and
+no RTL change followed from them. The rows of V1 to V4 say what was run and what no
+bench run checks.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +161,58 @@ the RTL freeze, and its row says what was run.
        proofs-test``); bench run ``malformed``,
        which fills the older entry once and never lets it wait (counted by
        a probe bound into the averager in an own run, not kept)
+   * - V2
+     - With three carriers, ``sweeps_per_list`` = 16 and a list in use,
+       list B is published just after a swap decision and waits about 128
+       dwells. Carrier write C follows 100 cycles later and is applied at
+       once, but its walk cannot start while B waits. C's list is first used
+       about (2 S D + 1) x 4,096 = 1,052,672 cycles after C, against the
+       530,466 that the specification gave. A packet held during a
+       64-carrier walk waits longer still.
+     - medium
+     - None in the RTL. The specification now gives its bound only for a
+       packet that finds no walk running and no list waiting, and a second
+       bound, ``3 V + 2,000 + ((k + 1) S D + 1) x 4,096``, for the other
+       case (1,435,696 cycles at 64 carriers and ``S`` = 16, against
+       911,472).
+     - bench run ``carrier_updates``, where ``check_refresh`` times packets
+       held during a walk and packets applied while a list waits, but only
+       at ``S`` = 1 and against the bench's own looser bound,
+       ``2 (3 V + 2,000) + (2 S D + 3) x 4,096`` (119,912 cycles there,
+       against the new 90,676). No bench run times the case at ``S`` = 16.
+       The bound was confirmed by reading the RTL and by a short simulation
+       outside the bench (not committed): 1,052,564 cycles for the case
+       above, and 1,434,090 for a packet held during a 64-carrier walk at
+       ``S`` = 16.
+   * - V3
+     - The interface and the integration notes said that each east stream
+       absorbs a hold-off of at least six words beyond its output register
+       without a stall. The flag counts the entering word, so with
+       ``m_res_tready`` low and bins back to back, residual 1 waits in the
+       output register, residuals 2 to 7 enter the FIFO, and the edge that
+       takes residual 7 sets the flag and stalls the block.
+     - low
+     - None in the RTL. Both documents now say five words, and that the
+       sixth word in the FIFO stalls the block.
+     - No bench run checks that five words pass without a stall or that the
+       sixth stalls. Confirmed by reading the RTL and by a short simulation
+       outside the bench (not committed): on each stream, six back-to-back
+       words with the east held off left five in the FIFO and no stall, and
+       a seventh raised the stall.
+   * - V4
+     - The interface said that a held table packet waits with
+       ``s_cfg_tready`` low. With the held ``tlast`` word alone in the
+       parser's input buffer and ``s_cfg_tvalid`` low, ``s_cfg_tready``
+       reads 1, 0, 1, 0 for the whole walk (up to 383,024 cycles), and stays
+       low only once one more word has been taken.
+     - low
+     - None in the RTL, since this is legal AXI4-Stream behaviour.
+       ``s_cfg_tready`` is computed as if a word arrived whenever it is
+       high, which keeps ``s_cfg_tvalid`` out of its path. The interface now
+       says so, and that at most one word after the held ``tlast`` word is
+       accepted.
+     - No bench run checks the pattern. Confirmed by reading the RTL and by
+       a short simulation outside the bench (not committed): during a
+       24-carrier walk ``s_cfg_tready`` alternated for 10,000 cycles after
+       the held word, and after one more word stayed low for the rest of the
+       hold.

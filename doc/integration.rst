@@ -215,12 +215,12 @@ East hold-off and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The residual and report outputs each have an output register and an 8-word
-FIFO behind it. Each stream absorbs an east hold-off of at least six words,
-in addition to the word in its output register, without a stall. A longer
-hold-off stalls the whole block, and each stall cycle delays the channelizer's
-sample stream by one cycle for good, because the lanes run at exactly the
-sample rate. Without stalls a residual leaves east 6 cycles after its bin is
-taken on the west, and that latency is the same for every bin.
+FIFO behind it. Each stream absorbs an east hold-off of five words, in
+addition to the word in its output register, without a stall. A sixth word
+entering the FIFO stalls the whole block, and each stall cycle delays the
+channelizer's sample stream by one cycle for good, because the lanes run at
+exactly the sample rate. Without stalls a residual leaves east 6 cycles after
+its bin is taken on the west, and that latency is the same for every bin.
 
 Reset
 -----

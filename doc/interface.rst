@@ -268,12 +268,16 @@ When settings take effect
 * Table packets are carrier writes, carrier deletes and the table settings
   ``band_lo``, ``band_hi`` and ``order5_penalty``. They change what the
   candidate generator reads, so they are applied only while no walk is
-  running. A table packet that completes during a walk is held, with
-  ``s_cfg_tready`` low, until the walk has published its list. At most two
-  words after the held ``tlast`` word are accepted before ``s_cfg_tready``
-  falls. A held packet waits at most 384,000 cycles (one walk of 64 carriers).
-  A published list therefore always comes from one consistent carrier table
-  and band.
+  running. A table packet that completes during a walk is held in the
+  parser's two-word input buffer until the walk has published its list, so
+  at most one word after the held ``tlast`` word is accepted. While the held
+  word is alone in the buffer and ``s_cfg_tvalid`` is low, ``s_cfg_tready``
+  is high in every second cycle (1, 0, 1, 0) for the whole walk. It is
+  computed as if a word arrived whenever it is high, because that keeps
+  ``s_cfg_tvalid`` out of the ``s_cfg_tready`` path. Once one more word has
+  been taken, ``s_cfg_tready`` stays low until the packet is applied. A held
+  packet waits at most 384,000 cycles (one walk of 64 carriers). A published
+  list therefore always comes from one consistent carrier table and band.
 * ``avg_shift``, ``threshold`` and ``mask_level`` are copied to the averager
   when bin 0 of a spectrum is accepted. A spectrum in progress keeps the
   values that it started with.
@@ -356,15 +360,19 @@ East hold-off and the stall
 
 The residual and report outputs each have an output register and an 8-word
 FIFO behind it. When a FIFO is empty, its output register is loaded directly,
-so the FIFO adds no latency. A FIFO holding six or more words raises the
-global stall in the next cycle. While stalled, every pipeline, every walk and
-every west ``tready`` stop for exactly as many cycles as the stall lasts, and
-the FIFOs and output registers keep draining.
+so the FIFO adds no latency. A FIFO's stall flag is set at the edge after
+which the FIFO would hold six or more words if the east took no word at that
+edge, and the block is stalled from that edge on. While stalled, every
+pipeline, every walk and every west ``tready`` stop for exactly as many
+cycles as the stall lasts, and the FIFOs and output registers keep draining.
 
-The outputs therefore absorb an east hold-off of at least six words on each
-stream, in addition to the word in its output register, without a stall.
-Each stall cycle delays the channelizer's sample stream by one cycle for
-good, because the lanes run at exactly the sample rate.
+Each stream therefore absorbs an east hold-off of five words beyond the word
+in its output register without a stall. For example, with ``m_res_tready``
+low and bins back to back, residual 1 waits in the output register and
+residuals 2 to 6 in the FIFO. The edge that takes residual 7 into the FIFO
+sets the flag, and the block stalls. Each stall cycle delays the
+channelizer's sample stream by one cycle for good, because the lanes run at
+exactly the sample rate.
 
 Where requests meet
 -------------------

@@ -239,9 +239,29 @@ A walk of ``n`` carriers takes at most ``3 V + 2,000`` cycles from its start
 to its publication, without stalls, which is at most 383,024 cycles at
 ``n`` = 64 (a walk with 64 carriers written in rising level order takes no
 longer than any other). A table packet that completes during a walk waits at
-most that long. The list built from the last of a batch of table packets is
-first used at most ``64 + 3 V + 2,000 + (S D + 1) x 4,096`` cycles after
-that packet, where ``S`` is ``sweeps_per_list``.
+most that long.
+
+How soon the list built from the last of a batch of table packets is first
+used depends on what the generator is doing when that packet arrives. In the
+bounds below ``S`` is ``sweeps_per_list``. They assume a sample in every
+round, so that a dwell takes 4,096 cycles, and every stall cycle adds one
+cycle to them.
+
+* If no walk runs and no published list waits, the walk starts after the
+  64 quiet cycles, and its list is first used at most
+  ``64 + 3 V + 2,000 + (S D + 1) x 4,096`` cycles after the packet.
+* If a walk runs or a published list waits, the packet's walk cannot start
+  until that list has been taken, which can be a whole period of ``S D``
+  dwells after its publication. The packet's list is then first used at most
+  ``3 V + 2,000 + ((k + 1) S D + 1) x 4,096`` cycles after the packet, where
+  ``k = ceil((64 + 3 V + 2,000) / (4,096 S D))`` is the number of periods
+  that the new walk can span, and 1 whenever a walk fits into one period.
+  The bound adds the rest of the running walk, one period for the waiting
+  list, ``k`` periods for the new walk and one dwell, and ``V`` is taken for
+  the larger of the old and the new table.
+
+At ``n`` = 64 and ``S`` = 16 the first bound is 911,472 cycles and the second
+1,435,696. At ``S`` = 1 they are 419,952 and 813,104 cycles.
 
 Extractor lanes
 ---------------

@@ -1,15 +1,15 @@
 r09: release 1.0, make signoff and the release run
 ===================================================
 
-Tree: a fresh clone of the repository with an empty build folder
-(``/var/cache/pimd-build-r09``, linked as ``build``). ``make views`` took it
-from synthesis to the hand-off views at commit d6996de. The clone was then
-moved, with no stage running and no local change, to commit 0994fe6, and
-``make signoff`` ran there with ``SIGNOFF_JOBS=8``. Between the two commits
-only documents, proofs, ``signoff/pending`` and the bench figures of
-``runs/signoff.csv`` changed, none of them an input of a flow stage, so make
-found every stage's inputs unchanged and ran the sign-off command and the
-own checks. Release 1.0 is commit 0994fe6.
+Tree: a fresh clone of the repository with an empty build folder, linked as
+``build``. ``make views`` took it from synthesis to the hand-off views at
+commit d6996de. The clone was then moved, with no stage running and no local
+change, to commit 0994fe6, and ``make signoff`` ran there with
+``SIGNOFF_JOBS=8``. Between the two commits only documents, proofs,
+``signoff/pending`` and the bench figures of ``runs/signoff.csv`` changed,
+none of them an input of a flow stage, so make found every stage's inputs
+unchanged and ran the sign-off command and the own checks. Release 1.0 is
+commit 0994fe6.
 
 The flow repeated r08 exactly at 8 threads: synthesis, placement, tree,
 route and ECO reports and ``final.odb`` are the same files, byte for byte,

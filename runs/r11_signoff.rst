@@ -2,13 +2,12 @@ r11: make signoff from a clean checkout at 91374f8 (the t8 tree)
 ================================================================
 
 Tree: a fresh clone of the repository at commit 91374f8 with an empty build
-folder (``/var/cache/pimd-build-r11a``, linked as ``build``), then ``make
-signoff SIGNOFF_JOBS=7``. This is the flow of r10 with the ECO's clock-leaf
-upsizing of r10b (commit ba6e364), built from nothing. It ran beside r12
-and r13 on the same machine, so its stage times are longer than alone. Its
-purpose: a full sign-off of the t8 tree as a fallback for release 1.1, while
-the tail pass (trial t10, ``runs/r10_clock_tree.rst``) went through r12 and
-r13.
+folder, linked as ``build``, then ``make signoff SIGNOFF_JOBS=7``. This is
+the flow of r10 with the ECO's clock-leaf upsizing of r10b (commit ba6e364),
+built from nothing. It ran beside r12 and r13 on the same machine, so its
+stage times are longer than alone. Its purpose: a full sign-off of the t8
+tree as a fallback for release 1.1, while the tail pass (trial t10,
+``runs/r10_clock_tree.rst``) went through r12 and r13.
 
 Flow
 ----

@@ -1,11 +1,10 @@
 r12: the tail pass through the flow, and the ECO stop (RSZ-0074)
 ================================================================
 
-Tree: a fresh clone at commit 1e9ec40 with an empty build folder
-(``/var/cache/pimd-build-r11b``), then ``make signoff SIGNOFF_JOBS=7``. The
-flow is r11's with the cts stage's last pass on the sinks' own arrivals
-(trial t10 in ``runs/r10_clock_tree.rst``) and the tree report counting the
-delay cells.
+Tree: a fresh clone at commit 1e9ec40 with an empty build folder, then
+``make signoff SIGNOFF_JOBS=7``. The flow is r11's with the cts stage's last
+pass on the sinks' own arrivals (trial t10 in ``runs/r10_clock_tree.rst``)
+and the tree report counting the delay cells.
 
 The tree stage and the cts stage repeated trial t10 exactly (placement is
 the same as r09's). The tails pass log:

@@ -2,10 +2,10 @@ r13: release 1.1, make signoff and the release run
 ==================================================
 
 Tree: a fresh clone of the repository at commit 195047c with an empty build
-folder (``/var/cache/pimd-build-r11c``, linked as ``build``), then ``make
-signoff SIGNOFF_JOBS=7``, started at the beginning of a session. r11 and r12
-ran beside it on the same machine, so the stage times are longer than
-alone. Release 1.1 is commit 195047c.
+folder, linked as ``build``, then ``make signoff SIGNOFF_JOBS=7``, started
+at the beginning of a session. r11 and r12 ran beside it on the same
+machine, so the stage times are longer than alone. Release 1.1 is commit
+195047c.
 
 Every stage up to routing produced the same database, byte for byte, as
 r12's (``cmp`` on ``synth.v`` and on the floorplan, placement, tree, cts and
