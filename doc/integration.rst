@@ -3,7 +3,8 @@ Eberbach-PIMD integration notes
 
 ``pimd`` is delivered to the monitor chip as one hard block: a flat IHP
 SG13G2 layout of 1,900.80 x 1,194.48 um with four SRAM macros, clocked by
-``clk`` at 140 MHz. Signals inside the block use Metal1 to Metal5, the supply
+``clk`` at 140 MHz or, at the faster grade, 150 MHz. Both grades are the same
+layout, and the port budgets below are the same in nanoseconds. Signals inside the block use Metal1 to Metal5, the supply
 comes in on TopMetal1, and TopMetal2 is left to the chip. These notes give you
 what you need to place, supply, clock and time the block. The ports and their
 behaviour are specified in the interface document, which you should read
@@ -163,7 +164,7 @@ on cells and nets. Minimum delays are 0 ns everywhere.
    :widths: 40 30 30
 
    * - ports
-     - functional mode (7.14 ns)
+     - functional mode (7.14 or 6.66 ns)
      - shift mode (40 ns)
    * - ``s_smp_*``, ``s_spec_*`` inputs
      - 2.9 ns
@@ -184,7 +185,7 @@ on cells and nets. Minimum delays are 0 ns everywhere.
      - 3.6 ns
      - 16 ns
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 2.856 ns (40%)
+     - 2.856 or 2.664 ns (40%)
      - 16 ns (40%)
 
 For these budgets, your side must provide the following:

@@ -6,7 +6,8 @@ streams, the configuration packets and settings, the report words, and the
 outcome wherever two requests meet on one memory or resource. You can verify
 the block from it and from the number formats in the specification.
 
-All ports are synchronous to ``clk`` (140 MHz, 7.14 ns). Every stream is
+All ports are synchronous to ``clk`` (140 MHz, 7.14 ns, or 150 MHz, 6.66 ns,
+at the faster grade). Every stream is
 AXI4-Stream: a word moves on a rising edge at which ``tvalid`` and ``tready``
 are both high. Every output is driven from a register.
 
@@ -24,7 +25,8 @@ Ports
    * - ``clk``
      - in
      - south
-     - functional clock, 140 MHz; 25 MHz in scan shift
+     - functional clock, 140 MHz (150 MHz at the faster grade); 25 MHz in
+       scan shift
    * - ``rst_n``
      - in
      - south

@@ -7,7 +7,10 @@ third- and fifth-order products of the tracked carriers fall, measures the
 energy at the 128 strongest of them by coherent mixing, and averages the
 channelizer's power spectrum to report residual energy that no known carrier
 explains. The block is ``pimd``, one flat IHP SG13G2 block clocked by ``clk``
-at 140 MHz (7.14 ns), with four SRAM macros.
+at 140 MHz (7.14 ns), with four SRAM macros. The same layout also runs at a
+150 MHz grade (6.66 ns), which takes 37.5 MS/s and so covers a 36 MHz
+transponder. Function, cycle counts, ports and port budgets in nanoseconds
+are the same at both grades.
 
 The ports, packets, settings and report words are given in the interface
 document. This document gives the function behind them, the number formats,
@@ -75,8 +78,8 @@ Number formats
    * - sample I and Q
      - 12-bit two's complement
    * - frequency word
-     - 32-bit two's complement, in units of the sample rate (35 MS/s) times
-       2^-32
+     - 32-bit two's complement, in units of the sample rate (35 MS/s at
+       140 MHz, 37.5 MS/s at 150 MHz) times 2^-32
    * - carrier level
      - 8-bit unsigned, larger is stronger (a logarithmic scale)
    * - product strength
