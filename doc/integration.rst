@@ -10,12 +10,19 @@ what you need to place, supply, clock and time the block. The ports and their
 behaviour are specified in the interface document, which you should read
 alongside.
 
-The block is not signed off. Every figure below names the run that produced
-it. They come from r13, the release run of release 1.1, which was one
-``make signoff`` from a fresh clone into an empty build folder at commit
-195047c. Its views were written by the ``views`` stage of this repository.
-The pin map and the port timing table are generated files, so
-after a new run you rebuild them with
+The block is signed off at both grades. Run r16 gave ``SIGNOFF PASS`` with
+``signoff/pimd.toml`` at 7.14 ns and with ``signoff/pimd_150.toml`` at
+6.66 ns, both on the one layout that the flow built at the 150 MHz grade,
+and every check of the project's scripts in ``make signoff`` passed. That run
+was one ``make signoff`` from a fresh clone into an empty build folder. Its
+flow stages ran at commit 29a4b13 and its sign-off at commit 756afa2, and the
+two commits between change only documents and the pending list. Every figure
+below names the run that produced it, and all of them come from r16. Where a
+figure depends on the grade, it is given for both grades or its grade is
+named. The project's scripts take the default grade's constraints
+(``flow/constraints/func_150.sdc``). The views were written by the ``views``
+stage of this repository. The pin map and the port timing table are
+generated files, so after a new run you rebuild them with
 ``make views-doc RUN=<run>`` and replace the other figures from that run's
 reports.
 
@@ -54,59 +61,72 @@ that continues the 75.6 um pattern, which keeps your TopMetal2 straps regular.
 The static IR drop limit is 3% of 1.2 V (36 mV) on each rail, for the block
 and the chip together, because their drops add. The sign-off command solved
 the block's grid with ideal supplies on all of its TopMetal1 stripes and the
-workload's power:
+workload's power at each grade's period. The drop is larger at 6.66 ns,
+where the block draws more power, so the share left for the chip is counted
+from that grade:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's worst drop
-     - share of 1.2 V
+     - block's worst drop, 7.14 ns
+     - block's worst drop, 6.66 ns
+     - share of 1.2 V, 6.66 ns
      - left for the chip, to the block's stripes
      - run
    * - ``VDD``
-     - 0.753 mV
-     - 0.063%
-     - 35.2 mV (2.93%)
-     - r13
+     - 0.564 mV
+     - 0.605 mV
+     - 0.050%
+     - 35.39 mV (2.95%)
+     - r16
    * - ``VSS``
-     - 0.551 mV
-     - 0.046%
-     - 35.4 mV (2.95%)
-     - r13
+     - 0.771 mV
+     - 0.827 mV
+     - 0.069%
+     - 35.17 mV (2.93%)
+     - r16
 
 Your grid therefore must keep the drop from the supply to every one of the
-block's stripes within 35.2 mV on ``VDD`` and 35.4 mV on ``VSS``.
+block's stripes within 35.39 mV on ``VDD`` and 35.17 mV on ``VSS``.
 
 Power
 -----
 
 On the testbench's sustained workload (typical corner, 1.2 V and 25 C,
-functional mode at 7.14 ns), the block draws 47.483 mW (r13). Glitch power is
-left out, because the activity comes from a simulation without cell delays.
+functional mode), the block draws 47.460 mW at 7.14 ns and 50.879 mW at
+6.66 ns (r16). The same workload runs at both periods, and its power rises
+with the clock rate. Glitch power is left out, because the activity comes
+from a simulation without cell delays.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW, r13)
+     - power at 7.14 ns (mW, r16)
+     - power at 6.66 ns (mW, r16)
    * - clock network
-     - 10.50
+     - 10.68
+     - 11.45
    * - flip-flops
-     - 19.51
+     - 19.63
+     - 21.04
    * - combinational logic
-     - 9.71
+     - 9.39
+     - 10.07
    * - SRAM macros
      - 7.76
-   * - total (internal 33.82, switching 13.65, leakage 0.01)
-     - 47.48
+     - 8.32
+   * - total
+     - 47.46 (internal 33.87, switching 13.57, leakage 0.01)
+     - 50.88 (internal 36.32, switching 14.55, leakage 0.01)
 
 Clock
 -----
 
 ``clk`` enters at the middle of the south edge and drives the block's own
-tree of 3,519 clock cells (r13). The tree contains 488 clock gates
-(``sg13g2_slgcp_1``), which are the 208 gates of the RTL and 280 copies of
+tree of 3,517 clock cells (r16). The tree contains 483 clock gates
+(``sg13g2_slgcp_1``), which are the 208 gates of the RTL and 275 copies of
 them placed at the groups of sinks that they drive. Port budgets are
 counted from the mean clock arrival at the block's registers, so you should
 treat ``clk`` as a sink whose insertion delay is that mean and balance your
@@ -120,25 +140,25 @@ registers that talk to the block against it.
      - fast (1.32 V, -40 C)
      - run, source
    * - mean arrival at the registers
-     - 1.824 ns
-     - 0.772 ns
-     - r13, sign-off command
+     - 1.818 ns
+     - 0.768 ns
+     - r16, sign-off command
    * - insertion, earliest to latest sink
-     - 1.749 to 2.080 ns
-     - 0.742 to 0.851 ns
-     - r13, ``scripts/clock_skew.tcl``
+     - 1.736 to 2.076 ns
+     - 0.732 to 0.845 ns
+     - r16, ``scripts/clock_skew.tcl``
    * - skew over all sinks, SRAMs included (limit 0.6 ns)
-     - 0.331 ns
-     - 0.109 ns
-     - r13, ``scripts/clock_skew.tcl``
+     - 0.340 ns
+     - 0.112 ns
+     - r16, ``scripts/clock_skew.tcl``
    * - skew over the port registers (limit 0.5 ns)
-     - 0.152 ns
-     - 0.045 ns
-     - r13, sign-off command
+     - 0.178 ns
+     - 0.051 ns
+     - r16, sign-off command
    * - clock tree path in the timing model, min to max
-     - 1.635 to 1.950 ns
-     - 0.696 to 0.800 ns
-     - r13, ``pimd_<corner>.lib``
+     - 1.623 to 1.947 ns
+     - 0.687 to 0.794 ns
+     - r16, ``pimd_<corner>.lib``
 
 The tree is built by the flow's own tree stage. Each leaf buffer drives at
 most 8 sinks within 60 um, and each clock gate, or a copy of it, is placed at
@@ -146,8 +166,9 @@ its group of sinks together with a driver. The buffers are sized by their
 load and arrival. A last pass on the sinks' arrivals then moves a leaf or its
 driver by one size, and the kit's delay cells serve as the weakest sizes. The
 ECO adds no clock buffer and only upsizes the leaves whose sinks see a high
-slew. In r13 the skew over all sinks and the skew over the port registers
-both met their limits.
+slew. In r16 the skew over all sinks and the skew over the port registers
+both met their limits. The clock figures do not depend on the grade, and the
+sign-off command gave the same ones at 7.14 ns and at 6.66 ns.
 
 Port budgets
 ------------
@@ -198,8 +219,11 @@ For these budgets, your side must provide the following:
 
 ``m_rpt_tready`` and ``m_res_tready`` are the only inputs that do not go
 straight into a register. Each drives its output stage's load enable through
-one level of logic at the east edge, and the closest of them leaves 0.290 ns
-of setup slack at the slow corner against its 3.2 ns budget (r13).
+one level of logic at the east edge. The closer of them, ``m_rpt_tready``,
+leaves 0.270 ns of setup slack at the slow corner at 6.66 ns, and 0.750 ns at
+7.14 ns, against its 3.2 ns budget (r16, sign-off command). The stall path
+report times the same path with the SPEF of the views and finds 0.296 ns and
+0.776 ns.
 
 The table below gives the block's side of each interface at the block's pins,
 relative to the clock edge at ``clk``, with 5% derates and without
@@ -207,8 +231,9 @@ uncertainty. A setup figure is how long before the edge the data must be
 stable, and a negative one means that the data may arrive after the edge. A
 hold figure is how long after the edge the data must stay. The output
 figures are the latest and earliest arrival of a new value after the edge,
-with 20 fF on the pin. It is written from the flat timing of the block by
-``scripts/port_timing.tcl``.
+with 20 fF on the pin. It is written from the flat timing of the block at
+6.66 ns by ``scripts/port_timing.tcl`` (r16). Every figure is counted from
+the clock edge, so the table holds at both grades.
 
 .. include:: port_timing.rst
 
@@ -233,8 +258,8 @@ block writes zeros to its four memories in 256 cycles, and every ``tready``
 stays low until that has finished. The first ``tready`` rises no later than
 300 cycles after ``rst_n`` rises. ``rst_n`` may come from an asynchronous
 source. Inside the block its path to the synchronizer is held to 3.5 ns
-without clock latency (recovery slack 3.13 ns at the slow corner, r13). Hold
-``rst_n`` high during test.
+without clock latency (recovery slack 3.12 ns at the slow corner at both
+grades, r16). Hold ``rst_n`` high during test.
 
 Scan
 ----
@@ -252,15 +277,15 @@ the gates' test enable (``SCE``). Shift at 25 MHz with ``rst_n`` high.
      - length (flip-flops)
      - run
    * - 0 to 6
-     - 1,104 each
-     - r13
+     - 1,105 each
+     - r16
    * - 7
-     - 1,097
-     - r13
+     - 1,104
+     - r16
 
 The order of the flip-flops in each chain is that of the netlist
 ``pimd.v``. No scan DEF is written, and ``scripts/scan_shift.tcl`` traces
-the chains in the database. On r13, a pattern of 2,224 cycles was shifted
+the chains in the database. On r16, a pattern of 2,226 cycles was shifted
 through all eight chains in a simulation of the netlist (``make scan-sim``).
 
 SRAM settings
@@ -326,8 +351,8 @@ model's setup and hold figures at every input to flat timing at the same
 corner within 5 ps, and its clock-to-output figures within 40 ps at 20 fF.
 Clock-to-output needs the larger tolerance because the model gives each
 output the table of its driving cell, which leaves out the resistance of the
-wire to the pin under the load. On r13 the largest clock-to-output
-difference was 12 ps at the slow corner and 4 ps at the fast corner, with
+wire to the pin under the load. On r16 the largest clock-to-output
+difference was 12.6 ps at the slow corner and 4.2 ps at the fast corner, with
 the model early.
 
 Using the timing models
@@ -344,18 +369,18 @@ time its ports flat with ``pimd.v`` and the corner's SPEF instead:
 .. list-table::
    :header-rows: 1
 
-   * - what the model leaves out (r13, worst port)
+   * - what the model leaves out (r16, worst port)
      - slow
      - fast
    * - setup, on inputs (``m_rpt_tready``)
-     - 0.219 ns
-     - 0.085 ns
+     - 0.200 ns
+     - 0.080 ns
    * - hold, on inputs (``s_cfg_tvalid``)
-     - 0.129 ns
-     - 0.053 ns
+     - 0.127 ns
+     - 0.052 ns
    * - earliest output before the model's arc, for your hold checks
-     - 0.147 ns (``s_smp_tready``)
-     - 0.060 ns (``scan_out[0]``)
+     - 0.144 ns (``s_spec_tready``)
+     - 0.058 ns (``scan_out[1]``)
 
 The models cover the functional mode only, with ``scan_en`` at 0, so they
 have no arc on ``scan_en``. Time the shift mode from ``pimd_shift.sdc`` with
@@ -366,15 +391,15 @@ What was not checked on the block
 ---------------------------------
 
 * DRC ran with the kit's main and extra rules but not with its density rules
-  (r13), because the sign-off command does not run them. Fill was inserted
+  (r16), because the sign-off command does not run them. Fill was inserted
   by ``make finish``, but the block's metal density is not verified, so you
   should run the density rules on the chip with the block in place.
 * The insides of the SRAM macros were not checked by DRC or LVS. The
   sign-off command treats the kit's macros as black boxes and checks only
   their edges and that their layout matches the kit's own GDS.
 * Each loaded SRAM output drives one buffer placed under its pin. The largest
-  SRAM output load is 9.785 fF, at
-  ``u_dwell.u_integrators.u_macro/A_DOUT[16]``, against the 64 fF limit at
-  the slow corner (r13).
+  SRAM output load is 9.814 fF, at
+  ``u_dwell.u_integrators.u_macro/A_DOUT[38]``, against the 64 fF limit at
+  the slow corner (r16).
 * ``make views-check`` reads the abstract, not the GDS, for the layers used.
-  The sign-off command found no net above TopMetal1 in the layout (r13).
+  The sign-off command found no net above TopMetal1 in the layout (r16).

@@ -9,18 +9,24 @@ paths and of the two east ``tready`` inputs to their output stages, and the
 share of flip-flops behind clock gates that the stall closes, against the
 specification's limit of 85%.
 
-Every figure comes from the final database of r13, the release run of
-release 1.1 (commit 195047c), whose clock tree is the one that the flow
-builds itself. The paths were timed by
+Every figure comes from the final database of r16, one ``make signoff``
+from a fresh clone, whose sign-off ran at commit 756afa2. The flow built that layout at the
+150 MHz grade (6.66 ns), with the clock tree that it builds itself, and the
+same layout serves the 140 MHz grade. The paths were timed by
 ``scripts/stall_report.tcl`` and the share counted by
 ``scripts/gated_share.tcl`` with the slow and fast SPEF that ``make views``
 extracts from that database (the kit's rules scaled by 1.12 and 0.88), the
-functional constraints, propagated clocks and 5% derates. The summary lines
-and the share come from r13's ``make signoff``. The path listings come from a
-run of the same script with ``STALL_PATHS=1`` on that database.
-You can repeat both on any build with::
+functional constraints, propagated clocks and 5% derates. Both scripts take
+the default grade's constraints (``flow/constraints/func_150.sdc``). The
+summary lines and the share come from r16's ``make signoff``. The path
+listings come from a run of the same script with ``STALL_PATHS=1`` on that
+database. The figures at 7.14 ns come from one more run with
+``PIMD_GRADE=140``, which reads ``flow/constraints/func.sdc`` and leaves the
+database and parasitics as they are. You can repeat them on any build
+with::
 
     STALL_PATHS=1 openroad -no_init -exit scripts/stall_report.tcl
+    PIMD_GRADE=140 openroad -no_init -exit scripts/stall_report.tcl
     openroad -no_init -exit scripts/gated_share.tcl
 
 How the stall stays within one cycle
@@ -46,7 +52,7 @@ From the flag registers the path is as short as the logic allows:
 The clock tree stage of the flow places copies of a clock gate at far groups
 of its sinks (named ``clock_<gate>_copy_N``). A copy's enable is the same net
 as its gate's, so the stall also reaches the ``GATE`` pin of every copy. In
-r13 the tree holds 488 clock gates, the 208 of the RTL and 280 copies.
+r16 the tree holds 483 clock gates, the 208 of the RTL and 275 copies.
 
 Every stage must freeze on the same edge. A stage that froze one edge later
 than its neighbour would take a word that the next stage does not, and the
@@ -63,46 +69,62 @@ and FIFO pointer.
 Slack
 -----
 
+The setup figures depend on the grade and are given at both periods. The
+hold figures are the same at both grades, because the layout and its clock
+are the same.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 10 12 12 24
+   :widths: 16 14 9 10 10 10 10 21
 
    * - from
      - to
      - endpoints
-     - setup, slow (ns)
-     - setup, fast (ns)
+     - setup at 6.66 ns, slow (ns)
+     - setup at 6.66 ns, fast (ns)
+     - setup at 7.14 ns, slow (ns)
+     - setup at 7.14 ns, fast (ns)
      - worst endpoint (slow)
    * - stall flags
      - clock-gate enables
-     - 488
-     - 1.218
-     - 4.842
-     - ``u_dwell.u_report_gate``
+     - 483
+     - 0.828
+     - 4.393
+     - 1.308
+     - 4.873
+     - ``clock_u_parser_u_settings_gate_u_cell_copy_0``
    * - stall flags
      - register inputs
      - 216
-     - 1.019
-     - 4.638
+     - 0.323
+     - 4.164
+     - 0.803
+     - 4.644
      - ``u_parser.s_cfg_tready``
    * - stall flags
      - SRAM enables
      - 4
-     - 1.654
-     - 4.976
+     - 1.821
+     - 4.731
+     - 2.301
+     - 5.211
      - ``u_parser.u_table``, ``A_MEN``
    * - ``m_res_tready``
      - output stage
      - 44
-     - 0.630
-     - 2.566
-     - ``u_averager.m_res_tdata[0]``
+     - 0.300
+     - 2.095
+     - 0.780
+     - 2.575
+     - ``u_averager.m_res_tdata[7]``
    * - ``m_rpt_tready``
      - output stage
      - 75
-     - 0.290
-     - 2.455
-     - ``u_reporter.m_rpt_tdata[0]``
+     - 0.296
+     - 2.126
+     - 0.776
+     - 2.606
+     - ``u_reporter.m_rpt_tdata[12]``
 
 .. list-table::
    :header-rows: 1
@@ -115,99 +137,103 @@ Slack
      - worst endpoint (fast)
    * - stall flags
      - clock-gate enables
-     - 1.821
-     - 0.661
-     - ``clock_u_dwell_u_report_gate_u_cell_copy_0``
+     - 2.103
+     - 0.766
+     - ``u_dwell.g_lane[0].u_lane.u_sincos.u_gate``
    * - stall flags
      - register inputs
      - 0.425
-     - 0.136
-     - ``u_dwell.g_lane[0].u_lane.g_slot[2].slot_phase_low[9]``, ``SCD``
+     - 0.159
+     - ``u_dwell.g_lane[0].u_lane.g_slot[2].slot_phase_low[3]``, ``SCD``
    * - stall flags
      - SRAM enables
-     - 1.641
-     - 0.561
+     - 1.901
+     - 0.649
      - ``u_dwell.u_integrators``, ``A_MEN``
    * - ``m_res_tready``
      - output stage
-     - 0.522
-     - 0.181
-     - ``u_averager.fifo_count[2]``
+     - 0.427
+     - 0.147
+     - ``u_averager.fifo_count[1]``
    * - ``m_rpt_tready``
      - output stage
-     - 0.380
-     - 0.118
-     - ``u_reporter.read_pointer[0]``
+     - 0.443
+     - 0.143
+     - ``u_reporter.fifo_count[1]``
 
-Every path is met at both corners. The closest is ``m_rpt_tready`` to the
-report output register at the slow corner, followed by ``m_res_tready`` to the
-residual output register. Of the stall paths, the one to the parser's
-``s_cfg_tready`` register comes closest. The script's summary lines for the
-slow corner's setup were:
+Every path is met at both corners and at both grades. Each setup figure at
+7.14 ns is 0.480 ns above the one at 6.66 ns, the difference of the periods,
+and the worst endpoints are the same. At 6.66 ns the closest path is
+``m_rpt_tready`` to the report output register at the slow corner, followed
+closely by ``m_res_tready`` to the residual output register. Of the stall
+paths, the one to the parser's ``s_cfg_tready`` register comes closest. The
+script's summary lines for the slow corner's setup at 6.66 ns were:
 
 .. code-block:: text
 
-   stall_report: ok   slow setup stall flags              register inputs        216 endpoints, worst   1.019 ns at u_parser.s_cfg_tready_reg/D
-   stall_report: ok   slow setup stall flags              clock-gate enables     488 endpoints, worst   1.218 ns at u_dwell.u_report_gate.u_cell/GATE
-   stall_report: ok   slow setup stall flags              SRAM inputs              4 endpoints, worst   1.654 ns at u_parser.u_table.u_macro/A_MEN
-   stall_report: ok   slow setup m_res_tready             register inputs         44 endpoints, worst   0.630 ns at u_averager.m_res_tdata[0]_reg/D
-   stall_report: ok   slow setup m_rpt_tready             register inputs         75 endpoints, worst   0.290 ns at u_reporter.m_rpt_tdata[0]_reg/D
+   stall_report: ok   slow setup stall flags              register inputs        216 endpoints, worst   0.323 ns at u_parser.s_cfg_tready_reg/D
+   stall_report: ok   slow setup stall flags              clock-gate enables     483 endpoints, worst   0.828 ns at clock_u_parser_u_settings_gate_u_cell_copy_0/GATE
+   stall_report: ok   slow setup stall flags              SRAM inputs              4 endpoints, worst   1.821 ns at u_parser.u_table.u_macro/A_MEN
+   stall_report: ok   slow setup m_res_tready             register inputs         44 endpoints, worst   0.300 ns at u_averager.m_res_tdata[7]_reg/D
+   stall_report: ok   slow setup m_rpt_tready             register inputs         75 endpoints, worst   0.296 ns at u_reporter.m_rpt_tdata[12]_reg/D
    stall_report: PASSED
 
-The worst stall path runs from ``u_stall.report_flag_reg`` through the OR gate
-and the parser's buffer bound to its ``s_cfg_tready`` register:
+At 6.66 ns the worst stall path runs from ``u_stall.residual_flag_reg``
+through the OR gate, the stall's buffer tree and the parser's buffer bound
+to its ``s_cfg_tready`` register:
 
 .. code-block:: text
 
-   Startpoint: u_stall.report_flag_reg
+   Startpoint: u_stall.residual_flag_reg
    Endpoint: u_parser.s_cfg_tready_reg
    Corner: func_slow
-      1.97    1.97   clock network delay (propagated)
-      0.38    2.35 v u_stall.report_flag_reg/Q (sg13g2_sdfrbpq_1)
-      0.23    2.58 v _96093_/X (sg13g2_or2_2)
-      0.21    2.80 v place23075/X (sg13g2_buf_4)
+      1.80    1.80   clock network delay (propagated)
+      0.38    2.18 v u_stall.residual_flag_reg/Q (sg13g2_sdfrbpq_1)
+      0.51    2.69 v _96915_/X (sg13g2_or2_2)
+      0.36    3.05 v place21943/X (sg13g2_buf_4)
+      0.54    3.59 v fanout24306/X (sg13g2_buf_2)
       ...
-      0.11    7.25 ^ _94328_/Y (sg13g2_nor2_1)
-      0.00    7.25 ^ u_parser.s_cfg_tready_reg/D (sg13g2_sdfrbpq_1)
-      1.61    8.75   clock network delay (propagated)
-     -0.20    8.55   clock uncertainty
-      0.05    8.61   clock reconvergence pessimism
-     -0.34    8.27   library setup time
-              1.02   slack (MET)
+      0.13    7.42 ^ _95150_/Y (sg13g2_nor2_1)
+      0.00    7.42 ^ u_parser.s_cfg_tready_reg/D (sg13g2_sdfrbpq_1)
+      1.57    8.23   clock network delay (propagated)
+     -0.20    8.03   clock uncertainty
+      0.05    8.09   clock reconvergence pessimism
+     -0.34    7.74   library setup time
+              0.32   slack (MET)
 
-The worst path to a clock gate reaches the dwell unit's report gate with
-1.22 ns to spare. Its capture clock arrives at 1.17 ns and the flag's at
-1.97 ns, because the RTL's clock gates sit nearer the root of the tree than
-the registers, which takes 0.80 ns from this path. The flags
-stand at the east edge, next to the FIFOs that set them.
+The worst path to a clock gate ends at a copy of the parser's settings gate.
+Its capture clock arrives at 1.10 ns and the flag's at 1.80 ns, because the
+clock gates and their copies sit nearer the root of the tree than the
+registers, which takes 0.70 ns from this path. The flags stand at the east
+edge, next to the FIFOs that set them.
 
 The worst ready path takes ``m_rpt_tready`` through its input buffer, four
-gates and four placer buffers to the report output register:
+gates and three placer buffers to the report output register:
 
 .. code-block:: text
 
    Startpoint: m_rpt_tready (input port clocked by clk)
-   Endpoint: u_reporter.m_rpt_tdata[0]_reg
+   Endpoint: u_reporter.m_rpt_tdata[12]_reg
    Corner: func_slow
-      1.88    1.88   clock network delay (propagated)
-      3.20    5.08 v input external delay
-      0.27    5.36 v input24011/X (sg13g2_buf_1)
-      0.28    5.63 ^ _94900_/Y (sg13g2_nor2_2)
+      1.89    1.89   clock network delay (propagated)
+      3.20    5.09 ^ input external delay
+      0.32    5.41 ^ input22866/X (sg13g2_buf_1)
+      0.21    5.63 v _95722_/Y (sg13g2_nor2_2)
       ...
-      0.21    7.92 v _95983_/Y (sg13g2_o21ai_1)
-      1.63    8.77   clock network delay (propagated)
-     -0.20    8.57   clock uncertainty
-      0.00    8.57   clock reconvergence pessimism
-     -0.36    8.22   library setup time
-              0.29   slack (MET)
+      0.11    7.50 ^ _96613_/Y (sg13g2_nand2_1)
+      1.67    8.33   clock network delay (propagated)
+     -0.20    8.13   clock uncertainty
+      0.00    8.13   clock reconvergence pessimism
+     -0.33    7.80   library setup time
+              0.30   slack (MET)
 
-The hold paths are short at the fast corner but all positive. The worst,
-0.118 ns, runs from ``m_rpt_tready`` to the report FIFO's read pointer.
+The hold paths are short at the fast corner but all positive. The worst
+runs from ``m_rpt_tready`` to the count of the report FIFO.
 
 Gated flip-flops
 ----------------
 
-``scripts/gated_share.tcl`` found the stall in the enable cone of all 488
+``scripts/gated_share.tcl`` found the stall in the enable cone of all 483
 clock gates, the copies included, and follows every flip-flop's clock back
 through the tree to its gate:
 
@@ -219,8 +245,8 @@ through the tree to its gate:
      - behind stalled gates
      - share
    * - ``u_averager``
-     - 1,962
-     - 1,917
+     - 1,976
+     - 1,931
      - 97.7%
    * - ``u_dwell`` (without lanes)
      - 537
@@ -251,8 +277,8 @@ through the tree to its gate:
      - 0
      - 0.0%
    * - whole block (limit 85%)
-     - 8,827
-     - 8,701
+     - 8,841
+     - 8,715
      - 98.6%
 
 The whole block is well above the limit. The 126 flip-flops outside the
@@ -274,6 +300,6 @@ at other registers and are not in this report. The flags still reach the
 parser's ready through its buffer bound, and that path is listed above.
 The paths from other registers are timed with every other path by the
 sign-off command, which met setup and hold at every corner in both modes on
-r13. Its tightest setup path at the slow corner (0.035 ns) ends at a copied
-clock gate, from ``u_generator.ties_left[3]_reg`` to the ``GATE`` pin of
-``clock_u_generator_u_pipeline_gate_u_cell_copy_2``.
+r16, at both grades. Its tightest setup path at the slow corner runs from
+``u_averager.stage3_forward[5]_reg`` to ``u_averager.newer_word[63]_reg``
+inside the averager, with 0.018 ns at 6.66 ns and 0.498 ns at 7.14 ns.

@@ -7,8 +7,10 @@ Slack is in ns at the slow corner in functional mode, with 5% derates and
 the worst hold slack at the fast corner. Area is the standard-cell area after
 synthesis as OpenROAD counts it from the cell outlines, without the
 330,031 um2 of the four macros. ``runs/signoff.csv`` holds the main figures
-of r13, written by ``signoff run signoff/pimd.toml --record`` in ``make
-signoff``, which the ``record`` check of later runs compares against.
+of r16 at both grades, written by ``signoff run signoff/pimd.toml --record``
+and ``signoff run signoff/pimd_150.toml --record`` in ``make signoff``, which
+the ``record`` check of later runs compares against. From r14 on, slack is
+given at the 150 MHz grade's 6.66 ns unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +135,27 @@ signoff``, which the ``record`` check of later runs compares against.
      - 0
      - 0 markers
      - 838,008
+   * - `r14 <r14_grade_150.rst>`_
+     - release 1.1's databases timed at 6.66 ns (no new build)
+     - -0.449
+     - -36.6
+     - +0.066
+     - 0
+     - as r13
+     - 838,008
+   * - `r15 <r15_grade_150_trial.rst>`_
+     - the 150 MHz grade as a variant, to global route (stopped in detailed routing)
+     - +0.035 (global route)
+     - 0.000
+     - +0.065
+     - 0
+     - not routed
+     - 841,900
+   * - `r16 <r16_release.rst>`_
+     - make signoff at the 150 MHz grade, release 2.0
+     - +0.018 (6.66 ns), +0.498 (7.14 ns)
+     - 0.000
+     - +0.058
+     - 0
+     - 0 markers
+     - 841,900

@@ -4,14 +4,16 @@
 # TREE_DB names the database (default: the final one). Wire is the half perimeter of each net's pins' box,
 # routed or not, so that trees compare at any stage. Power takes the workload's activity of each
 # clock gate's output from TREE_ACTIVITY (the activity file that the sign-off command wrote for the power
-# check, default build/signoff/pimd/activity/activity.tcl); a copy of a gate takes its original's activity, found
+# check at the build's grade, by default build/signoff/pimd_150/activity/activity.tcl at the 150 MHz grade and
+# build/signoff/pimd/activity/activity.tcl at 140 MHz); a copy of a gate takes its original's activity, found
 # through the enable net they share, and every ungated clock net toggles twice a period. Without the file
 # the script stops, since full activity everywhere would overstate the gated branches several times.
 
 source flow/settings.tcl
 set database [expr {[info exists ::env(TREE_DB)] ? $::env(TREE_DB) : "$build_dir/final.odb"}]
+set activity_config [expr {$grade == 140 ? "pimd" : "pimd_$grade"}]
 set activity_file [expr {[info exists ::env(TREE_ACTIVITY)] ? $::env(TREE_ACTIVITY) :
-  "build/signoff/pimd/activity/activity.tcl"}]
+  "build/signoff/$activity_config/activity/activity.tcl"}]
 puts "clock_tree_report: $database"
 foreach file [list $database $activity_file] {
   if {![file exists $file]} {
