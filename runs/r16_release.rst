@@ -136,3 +136,24 @@ The setup margin at 150 MHz is thin (0.018 ns), on the averager's update
 path, which the ECO's second round brought from +0.038 ns (its own
 extraction after the first round) to +0.014 ns in the flow's terms. The
 sign-off command's figure lies within 4 ps of the flow's.
+
+Release runs
+------------
+
+After ``make signoff`` had written ``runs/signoff.csv``, ``signoff run
+signoff/pimd.toml --release -j 6`` and ``signoff run signoff/pimd_150.toml
+--release -j 6`` ran side by side in the same tree, each with a folder of
+its own:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pimd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pimd_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The clock tree report of ``make signoff`` read the 140 MHz run's activity
+with the 150 MHz period, so its estimate of 10.966 mW mixes the grades. The
+script now takes the activity of its build's grade. Run on r16's database
+afterwards, it gave 11.466 mW at 150 MHz and 10.695 mW with
+``PIMD_GRADE=140``, within 0.02 mW of the sign-off command's 11.45 and
+10.68 mW.
