@@ -122,7 +122,6 @@ module pimd_parser (
   logic        dropping;
   logic [31:0] header;
   logic [31:0] payload;
-  logic [2:0]  error_code;
 
   logic [1:0]  next_position;
   logic        next_dropping;
@@ -212,9 +211,16 @@ module pimd_parser (
     end
   end
 
-  // Hold a table packet's last word in the buffer until the window opens
+  // Hold a table packet's last word in the buffer until the window opens, and a third error until a report
+  // leaves
+  logic error_raised;
+  logic error_push;
+  logic error_second_valid;
+
   assign table_packet = write_packet | delete_packet | (setting_packet & table_setting);
-  assign consume      = head_valid & ~packet_error_valid & (~table_packet | window_open);
+  assign error_raised = error != ERROR_NONE;
+  assign consume      = head_valid & ~(error_raised & error_second_valid) & (~table_packet | window_open);
+  assign error_push   = consume & error_raised;
 
   // Control registers
 
@@ -234,7 +240,7 @@ module pimd_parser (
       position           <= 2'd0;
       dropping           <= 1'b0;
       packet_error_valid <= 1'b0;
-      error_code         <= ERROR_NONE;
+      error_second_valid <= 1'b0;
       table_changed      <= 1'b0;
       mask_write         <= 1'b0;
     end else begin
@@ -247,12 +253,8 @@ module pimd_parser (
         dropping <= next_dropping;
       end
 
-      if (consume && error != ERROR_NONE) begin
-        packet_error_valid <= 1'b1;
-        error_code         <= error;
-      end else if (packet_error_grant) begin
-        packet_error_valid <= 1'b0;
-      end
+      packet_error_valid <= error_push | (packet_error_grant ? error_second_valid : packet_error_valid);
+      error_second_valid <= ~packet_error_grant & (error_second_valid | (error_push & packet_error_valid));
     end
   end
 
@@ -282,7 +284,59 @@ module pimd_parser (
   assign mask_group = header[3:0];
   assign mask_data  = payload;
 
-  assign packet_error_report = {4'd4, 1'b0, error_code, 24'd0, header};
+  // Packet error reports
+
+  // Two reports can wait for the report stream while the parser goes on, so that the packets behind a
+  // malformed one still take effect at their tlast edge. Each report keeps its own header, because the decode's
+  // header register moves on to the next packet.
+  logic [34:0] error_entry;
+  logic [34:0] error_first;
+  logic [34:0] error_second;
+  logic        error_first_load;
+  logic        error_second_load;
+  logic        gclk_error_first;
+  logic        gclk_error_second;
+
+  assign error_entry       = {error, position == 2'd0 ? head_data : header};
+  assign error_first_load  = (error_push & (~packet_error_valid | packet_error_grant))
+                           | (packet_error_grant & error_second_valid);
+  assign error_second_load = error_push & packet_error_valid & ~packet_error_grant;
+
+  pimd_clock_gate u_error_first_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (~stall & error_first_load),
+    .scan_en (scan_en),
+    .gclk    (gclk_error_first)
+  );
+
+  pimd_clock_gate u_error_second_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (~stall & error_second_load),
+    .scan_en (scan_en),
+    .gclk    (gclk_error_second)
+  );
+
+  always_ff @(posedge gclk_error_first or negedge rst_n) begin
+    if (!rst_n) begin
+      error_first <= '0;
+    end else if (error_push) begin
+      error_first <= error_entry;
+    end else begin
+      error_first <= error_second;
+    end
+  end
+
+  always_ff @(posedge gclk_error_second or negedge rst_n) begin
+    if (!rst_n) begin
+      error_second <= '0;
+    end else begin
+      error_second <= error_entry;
+    end
+  end
+
+  assign packet_error_report = {4'd4, 1'b0, error_first[34:32], 24'd0, error_first[31:0]};
 
   // Settings
 
@@ -386,14 +440,19 @@ module pimd_parser (
   // Assume that a word arrives whenever tready is high, so that tvalid
   // stays out of this path and the buffer can never overflow.
   logic [1:0] buffer_bound;
+  logic       errors_full_next;
 
   assign buffer_bound = buffer_count + 2'(s_cfg_tready) - 2'(consume && !stall);
+
+  // Stop taking words while two reports wait. At most one word is then in the buffer, so a held third error
+  // never has an accepted tlast word of a later packet behind it.
+  assign errors_full_next = error_second_valid | (error_push & packet_error_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_cfg_tready <= 1'b0;
     end else begin
-      s_cfg_tready <= ~stall_next & ~clearing_next & (buffer_bound <= 2'd1);
+      s_cfg_tready <= ~stall_next & ~clearing_next & (buffer_bound <= 2'd1) & ~errors_full_next;
     end
   end
 
@@ -405,6 +464,7 @@ module pimd_parser (
     if (rst_n && !stall) begin
       assert (!(table_read && window_open));
       assert (!(table_write && table_read));
+      assert (!(transfer && error_second_valid));
     end
   end
 
