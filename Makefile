@@ -4,13 +4,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-# Speed grade in MHz; a grade other than the default builds in a folder of its own
-DEFAULT_GRADE := 150
-GRADE ?= $(DEFAULT_GRADE)
-BUILD := build/pimd$(if $(filter $(DEFAULT_GRADE),$(GRADE)),,_$(GRADE))
-FUNC_SDC := flow/constraints/$(if $(filter 140,$(GRADE)),func.sdc,func_$(GRADE).sdc)
-FUNC_PERIOD := $(if $(filter 140,$(GRADE)),7.14,6.66)
-export PIMD_GRADE := $(GRADE)
+# One layout, built at the 150 MHz grade, serves both grades
+BUILD := build/pimd
+FUNC_SDC := flow/constraints/func_150.sdc
+FUNC_PERIOD := 6.66
+export PIMD_GRADE := 150
 export PIMD_BUILD := $(BUILD)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs

@@ -1,7 +1,7 @@
 # Flow settings
 
-# Design and speed grade. make passes the grade and its build folder; a grade other than the default builds
-# in a folder of its own.
+# Design and speed grade. make builds at the 150 MHz grade. A script run by hand with PIMD_GRADE=140 times
+# the same layout with the 140 MHz constraints.
 set design_name pimd
 set grade [expr {[info exists ::env(PIMD_GRADE)] ? $::env(PIMD_GRADE) : 150}]
 set build_dir [expr {[info exists ::env(PIMD_BUILD)] ? $::env(PIMD_BUILD) : "build/$design_name"}]
