@@ -32,7 +32,8 @@
       "+test=bin_spacing",
       "+test=carrier_updates",
       "+test=list_counts",
-      "+test=swap_positions"
+      "+test=swap_positions",
+      "+test=error_backlog"
     ]
   },
   "spec": "doc/specification.rst",

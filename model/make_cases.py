@@ -27,7 +27,7 @@ SAMPLE_WORDS = 3 * DWELL
 SWEEP = model.sweep_dwells()
 SLOTS_PER_DWELL = model.LIST_SLOTS // SWEEP
 RUNS = ("workload", "backpressure", "malformed", "reset", "bin_spacing", "carrier_updates",
-        "list_counts", "swap_positions")
+        "list_counts", "swap_positions", "error_backlog")
 
 # Timing assumed when stimulus is placed
 CLEAR_CYCLES = 260
@@ -388,20 +388,28 @@ class Case:
         else:
             self.smp_total = needed * DWELL
 
-    def cycles(self):
+    def cycles(self, reports=0):
         """Estimated and largest simulated cycles of the run."""
         timeline = self.timelines[0] if self.timelines else Timeline(self)
         if self.reset[0]:
             assert self.reset[0] == WAIT_PACKETS
             cycle = timeline.packets_done[self.reset[1] - 1] + self.reset[2] + self.reset[3]
             return cycle, cycle
-        expected = largest = timeline.stimulus_end + DRAIN_CYCLES
+        expected = largest = max(timeline.stimulus_end, self.report_cycles(reports)) + DRAIN_CYCLES
         if self.smp_total:
             largest = max(largest, dwell_start(0) + 4 * self.smp_total + SAMPLES_OUT_DRAIN_CYCLES)
             expected = largest
             if self.final_dwells:
                 expected = max(timeline.stimulus_end, dwell_start(max(self.final_dwells))) + DRAIN_CYCLES
         return expected, largest
+
+    def report_cycles(self, reports):
+        """Cycles that the m_rpt_tready pattern needs to let the reports out."""
+        if not self.rpt_ready:
+            return 0
+        high = sum(cycles for ready, cycles in self.rpt_ready if ready)
+        total = sum(cycles for _, cycles in self.rpt_ready)
+        return CLEAR_CYCLES + -(-reports * total // high)
 
     # Expectation
     def evaluate(self):
@@ -507,7 +515,8 @@ def write_case(case, folder):
     write_hex(os.path.join(folder, "sincos.hex"), ["%03X" % m for m in model.SINE_MAGNITUDES])
 
     # Progress and the run length
-    expected, largest = case.cycles()
+    expected, largest = case.cycles(len(pimd.threshold_reports) + len(pimd.packet_errors)
+                                    + len(pimd.spectrum_errors))
     print("%-16s states %4d (final %3d, count %3d)  residuals %6d  threshold %5d  "
           "packet errors %2d  spectrum errors %2d" %
           (os.path.relpath(folder, ROOT), states, final_state, pimd.states[final_state][0],
@@ -888,6 +897,44 @@ def swap_positions():
     return case
 
 
+def error_backlog():
+    case = Case("error_backlog", 111)
+    start(case, shift=0, threshold=0, levels=[0x01000000 * (m + 1) for m in range(4)],
+          classes=[0] * model.MASK_PAIRS)
+
+    # Let one report out every 35 cycles. Every bin raises a threshold report, so the report FIFO
+    # stays at its flag, and a packet error report waits behind the bins still in the pipeline.
+    case.rpt_ready = [(1, 1), (0, 34)]
+
+    # Send a mask map for group 0 behind a malformed packet, between bins 23 and 24
+    bins = [0xF0000000 + k for k in range(BINS)]
+    gaps = [case.rng.randrange(4) for _ in range(BINS)]
+    case.spectrum_words(bins[:24], gaps[:24], [False] * 24)
+    case.packet([0xF0D13BD7], wait=(WAIT_SPECTRUM, len(case.spec)))
+    case.mask(0, 0x9D0D3EF4)
+    case.spectrum_words(bins[24:], gaps[24:], [False] * (BINS - 25) + [True])
+
+    # End a spectrum early at bin 40, then send avg_shift behind a malformed packet
+    case.setting(2, 2)
+    bins = [0x40000000 + k for k in range(41)]
+    case.spectrum_words(bins, [case.rng.randrange(4) for _ in bins], [False] * 40 + [True])
+    case.packet([0x0000BEEF], wait=(WAIT_SPECTRUM, len(case.spec)))
+    case.setting(2, 7)
+    case.spectrum_words([0xC0000000 + k for k in range(4)], [0] * 4, [False] * 3 + [True])
+
+    # Send two malformed packets back to back, a long delete and an unknown address, then a mask
+    # map that moves bin pair 140 to class 3
+    bins = [case.rng.getrandbits(32) for _ in range(BINS)]
+    gaps = [case.rng.randrange(4) for _ in range(BINS)]
+    case.spectrum_words(bins[:280], gaps[:280], [False] * 280)
+    case.packet([(3 << 28) | case.filler(6) | 5, 0x12345678], wait=(WAIT_SPECTRUM, len(case.spec)))
+    case.packet([(1 << 28) | case.filler(8) | 0x0C, 0x00000001])
+    case.mask(8, case.rng.getrandbits(32) | (3 << 24))
+    case.spectrum_words(bins[280:], gaps[280:], [False] * (BINS - 281) + [True])
+    case.smp_total = 0
+    return case
+
+
 def main():
     began = time.time()
 
@@ -898,7 +945,8 @@ def main():
             shutil.rmtree(path)
     cases = [workload(), backpressure(), malformed()]
     before, fresh = reset_cases()
-    cases += [before, bin_spacing(), carrier_updates(), list_counts(), swap_positions()]
+    cases += [before, bin_spacing(), carrier_updates(), list_counts(), swap_positions(),
+              error_backlog()]
     folders = {"reset/fresh": os.path.join(ROOT, "reset", "fresh")}
     runs = {}
     for case in cases + [fresh]:
