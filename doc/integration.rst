@@ -4,7 +4,9 @@ Eberbach-PIMD integration notes
 ``pimd`` is delivered to the monitor chip as one hard block: a flat IHP
 SG13G2 layout of 1,900.80 x 1,194.48 um with four SRAM macros, clocked by
 ``clk`` at 140 MHz or, at the faster grade, 150 MHz. Both grades are the same
-layout, and the port budgets below are the same in nanoseconds. Signals inside the block use Metal1 to Metal5, the supply
+layout. The port budgets below are the same in nanoseconds at both grades,
+except the functional-mode budget of the scan ports, which is 40% of the
+period. Signals inside the block use Metal1 to Metal5, the supply
 comes in on TopMetal1, and TopMetal2 is left to the chip. These notes give you
 what you need to place, supply, clock and time the block. The ports and their
 behaviour are specified in the interface document, which you should read
@@ -75,20 +77,20 @@ from that grade:
      - left for the chip, to the block's stripes
      - run
    * - ``VDD``
-     - 0.564 mV
-     - 0.605 mV
-     - 0.050%
-     - 35.39 mV (2.95%)
-     - r16
-   * - ``VSS``
      - 0.771 mV
      - 0.827 mV
      - 0.069%
      - 35.17 mV (2.93%)
      - r16
+   * - ``VSS``
+     - 0.564 mV
+     - 0.605 mV
+     - 0.050%
+     - 35.39 mV (2.95%)
+     - r16
 
 Your grid therefore must keep the drop from the supply to every one of the
-block's stripes within 35.39 mV on ``VDD`` and 35.17 mV on ``VSS``.
+block's stripes within 35.17 mV on ``VDD`` and 35.39 mV on ``VSS``.
 
 Power
 -----
@@ -217,9 +219,18 @@ For these budgets, your side must provide the following:
 * ``scan_en`` is held at 0 in functional mode. The functional constraints and
   the equivalence check assume it.
 
-``m_rpt_tready`` and ``m_res_tready`` are the only inputs that do not go
-straight into a register. Each drives its output stage's load enable through
-one level of logic at the east edge. The closer of them, ``m_rpt_tready``,
+Most inputs go straight into a register. These do not:
+
+* ``m_rpt_tready`` and ``m_res_tready`` each drive their output stage's load
+  enable through one level of logic at the east edge;
+* ``s_cfg_tvalid`` passes the parser's input buffer load logic into its word
+  count and a clock-gate enable;
+* ``s_cfg_tdata`` and ``s_cfg_tlast`` pass the multiplexer that chooses
+  between them and the buffer's spare word;
+* ``s_smp_tvalid`` passes an AND with ``s_smp_tready``.
+
+The port timing table below shows the longer setup that these inputs need.
+Of the two east inputs, ``m_rpt_tready`` is the closer to its budget. It
 leaves 0.270 ns of setup slack at the slow corner at 6.66 ns, and 0.750 ns at
 7.14 ns, against its 3.2 ns budget (r16, sign-off command). The stall path
 report times the same path with the SPEF of the views and finds 0.296 ns and
@@ -255,8 +266,11 @@ Reset
 and needs no clock. Its release passes through a two-flop synchronizer, so
 ``rst_n`` must stay low for at least 2 cycles of ``clk``. After release the
 block writes zeros to its four memories in 256 cycles, and every ``tready``
-stays low until that has finished. The first ``tready`` rises no later than
-300 cycles after ``rst_n`` rises. ``rst_n`` may come from an asynchronous
+stays low until that has finished. Each ``tready`` first rises no later than
+300 cycles after ``rst_n`` rises. Reset the block together with the sources
+of its west streams, because after a reset of ``pimd`` alone the rest of a
+packet or spectrum begun before it would be taken as a new one (see the
+interface document, Reset). ``rst_n`` may come from an asynchronous
 source. Inside the block its path to the synchronizer is held to 3.5 ns
 without clock latency (recovery slack 3.12 ns at the slow corner at both
 grades, r16). Hold ``rst_n`` high during test.
@@ -341,6 +355,11 @@ session of its own. The files are in ``build/pimd/views/``:
      - parasitics, the kit's extraction rules scaled by 1.12 and 0.88
    * - ``pimd_func.sdc``, ``pimd_shift.sdc``
      - the block's constraints by mode, with their drivers and loads
+
+The functional constraints and models are written at the 150 MHz grade
+(6.66 ns). For a chip at 140 MHz, set the period to 7.14 ns and the input and
+output delays of ``scan_en``, ``scan_in`` and ``scan_out`` to 2.856 ns, 40%
+of that period. Every other budget stays as it is.
 
 ``make views-check`` holds these views to the pin plan and to flat timing,
 and ``make views-check-test`` shows that check failing on seven bad inputs.

@@ -99,10 +99,16 @@ of ``rst_n`` until that clear has finished:
 * every setting returns to its reset value, the carrier table is empty and
   both candidate list halves hold no candidate.
 
-A word offered in the first cycle after ``rst_n`` rises waits. The first
-``tready`` rises no later than 300 cycles after ``rst_n`` rises. A word that
-was in flight inside the block when reset was asserted is lost, and a partly
-received configuration packet is discarded without a report.
+A word offered in the first cycle after ``rst_n`` rises waits. Each
+``tready`` first rises no later than 300 cycles after ``rst_n`` rises. A word
+that was in flight inside the block when reset was asserted is lost, and a
+partly received configuration packet is discarded without a report.
+
+Reset ``pimd`` together with the sources of its west streams. The block
+cannot tell the rest of a packet or spectrum begun before the reset from a
+new one, so after a reset of ``pimd`` alone the controller must start with a
+packet header and the channelizer with bin 0. Residuals in flight are lost,
+so the spectrum cut by the reset ends without ``m_res_tlast``.
 
 Sample stream
 -------------
@@ -127,8 +133,9 @@ A spectrum is 512 bins, bin 0 first, and ``s_spec_tlast`` marks bin 511.
 from the dwell unit, the parser or a spectrum error waits for the report FIFO
 (see `Report arbitration`_). After each spectrum error ``s_spec_tready`` is
 also low for one cycle without a stall, which gives the write-back of the
-cut spectrum's last word a free cycle. Bins may arrive in consecutive cycles
-or with any gaps.
+cut spectrum's last word a free cycle. It is the second cycle after the edge
+that accepts the bin that ends the spectrum, or later by any stall cycles
+between. Bins may arrive in consecutive cycles or with any gaps.
 
 A malformed spectrum is handled as follows, and each case sends one error
 report:
@@ -212,6 +219,14 @@ A carrier write sets the carrier valid and stores its frequency word and
 level. A carrier delete clears it. Up to 64 carriers are tracked, at indices
 0 to 63.
 
+Two packet error reports can wait for the report stream while the packets
+behind them are applied. A third malformed packet waits in the parser's
+two-word input buffer until one of the two reports has left.
+
+``s_cfg_tready`` is low in reset and the memory clear, in stall cycles,
+while words wait in the parser's two-word input buffer, and while two packet
+error reports wait. Otherwise it is high, and words are taken back to back.
+
 Settings
 --------
 
@@ -279,16 +294,23 @@ When settings take effect
   ``s_cfg_tvalid`` out of the ``s_cfg_tready`` path. Once one more word has
   been taken, ``s_cfg_tready`` stays low until the packet is applied. A held
   packet waits at most 384,000 cycles (one walk of 64 carriers). A published
-  list therefore always comes from one consistent carrier table and band.
+  list therefore always comes from one consistent carrier table and band. A
+  malformed packet is not held by a walk. Its error is raised as soon as the
+  packets ahead of it have been applied and fewer than two error reports
+  wait.
 * ``avg_shift``, ``threshold`` and ``mask_level`` are copied to the averager
   when bin 0 of a spectrum is accepted. A spectrum in progress keeps the
-  values that it started with.
+  values that it started with. A setting whose ``tlast`` word is accepted at
+  the same edge as bin 0 applies from the next spectrum.
 * A mask map packet applies to every bin accepted at an edge after the edge
   at which its ``tlast`` word is accepted. A bin accepted at the same edge
   uses the old map.
 * ``sweeps_per_list`` is taken at the start of each integration period, when
-  the period's first dwell is prefetched, during the dwell before it. A value
-  applied after that prefetch counts from the following period.
+  the period's first dwell is prefetched, during the dwell before it. The
+  swap is decided and ``sweeps_per_list`` is read in the cycle after the edge
+  that accepts the first sample of the dwell before the period. A setting
+  whose ``tlast`` word is accepted before that edge counts for the period,
+  and a later one from the following period.
 
 Report stream
 -------------
@@ -329,6 +351,10 @@ its list is first used, in the period in which it is first prefetched. An
 integrator report is sent for every listed candidate at the end of every
 integration period, once its last dwell has been added. A threshold report is
 sent for every bin whose residual is greater than ``threshold``.
+
+A threshold report for a bin accepted at edge ``t`` enters the report
+stream's output register, or its FIFO, at edge ``t + 5``. The latency of the
+other reports is free, within the arbitration and period rules.
 
 Integration periods
 -------------------

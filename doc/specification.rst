@@ -9,8 +9,9 @@ channelizer's power spectrum to report residual energy that no known carrier
 explains. The block is ``pimd``, one flat IHP SG13G2 block clocked by ``clk``
 at 140 MHz (7.14 ns), with four SRAM macros. The same layout also runs at a
 150 MHz grade (6.66 ns), which takes 37.5 MS/s and so covers a 36 MHz
-transponder. Function, cycle counts, ports and port budgets in nanoseconds
-are the same at both grades.
+transponder. Function, cycle counts and ports are the same at both grades,
+and so is every port budget in nanoseconds but that of the scan ports, which
+is 40% of the period.
 
 The ports, packets, settings and report words are given in the interface
 document. This document gives the function behind them, the number formats,
@@ -232,6 +233,11 @@ these hold:
 * either 64 cycles have passed since the last table packet was applied, or
   4,096 cycles have passed since the table was first marked changed.
 
+Both counts start two cycles after the edge that accepts the packet's
+``tlast`` word, and stall cycles are not counted. A table packet whose
+``tlast`` word is accepted no more than 66 cycles after the previous one's,
+and no more than 4,098 cycles after the first one's, joins the walk.
+
 The walk then runs its three passes with the window closed, writes the
 building half, and publishes it with its count. The generator then waits for
 the dwell unit to swap to the published half before it can start the next
@@ -248,7 +254,8 @@ How soon the list built from the last of a batch of table packets is first
 used depends on what the generator is doing when that packet arrives. In the
 bounds below ``S`` is ``sweeps_per_list``. They assume a sample in every
 round, so that a dwell takes 4,096 cycles, and every stall cycle adds one
-cycle to them.
+cycle to them. A list is first used when the first sample of its first dwell
+is accepted.
 
 * If no walk runs and no published list waits, the walk starts after the
   64 quiet cycles, and its list is first used at most
@@ -325,6 +332,9 @@ into the lanes. A slot at or above the half's count is marked empty, gets the
 frequency word 0, and writes no integrator and sends no report. When dwell
 ``d + 1`` starts a sweep, the period position advances; when it starts a
 period, ``sweeps_per_list`` is taken for that period and the swap is decided.
+Both happen in the cycle after the edge that accepts the first sample of
+dwell ``d``, and a setting whose ``tlast`` word is accepted before that edge
+counts for the period.
 A period whose list is empty ends after one sweep. If a published list is
 waiting, the half in use changes to it, the generator
 is told, and the whole of the new list is reported by candidate reports as
@@ -345,7 +355,8 @@ integrator therefore starts a period at 0 and covers exactly ``S`` dwells.
 
 The prefetch reads of the list win over the generator's writes. The dwell
 unit finishes a dwell's integration and prefetch well within the 4,096
-cycles of the next dwell.
+cycles of the next dwell. A dwell's integration and its integrator reports
+need no further samples.
 
 Spectrum averager
 -----------------
@@ -452,8 +463,12 @@ SRAM input is budgeted for it.
 Ports and budgets
 -----------------
 
-Every input port but ``m_res_tready`` and ``m_rpt_tready`` goes straight into
-a register, and every output port comes straight from one. The budgets are
+Every output port comes straight from a register, and so does every input
+port but these: ``m_res_tready`` and ``m_rpt_tready`` (the output stage's
+load enable), ``s_cfg_tvalid`` (the parser's input buffer load logic, into
+its word count and a clock-gate enable), ``s_cfg_tdata`` and ``s_cfg_tlast``
+(the multiplexer with the buffer's spare word) and ``s_smp_tvalid`` (an AND
+with ``s_smp_tready``). The budgets are
 the specification's limits:
 
 .. list-table::
@@ -613,7 +628,9 @@ edge with ``stall`` low.
        ``threshold_report[63:0]``, ``spectrum_error_valid``,
        ``spectrum_error_report[63:0]``, ``packet_error_valid``,
        ``packet_error_report[63:0]``
-     - report words; a threshold report is taken in the cycle it is valid
+     - report words; a threshold report is taken in the cycle it is valid,
+       and the parser keeps a second packet error report behind the one that
+       it offers
    * - reporter
      - dwell, averager, parser
      - ``dwell_grant``, ``spectrum_error_grant``, ``packet_error_grant``,
