@@ -8,8 +8,9 @@ rebuild from a7db2e7 itself was not run.
 
 ``scripts/grade_timing.tcl`` opened four of r13's databases with the
 150 MHz grade's constraints (``flow/constraints/func_150.sdc``: the
-functional constraints with a 6.66 ns period, the same derates, uncertainty
-and port budgets in ns), and sorted the failing endpoints of the slow
+functional constraints with a 6.66 ns period, the same derates and
+uncertainty, and the same port budgets in ns except the scan ports', which
+are 40% of the period), and sorted the failing endpoints of the slow
 corner by class. Run as ``env PIMD_GRADE=150 PIMD_BUILD=<r13 build>
 GRADE_DB=... GRADE_PARASITICS=... openroad -no_init -exit
 scripts/grade_timing.tcl``.

@@ -5,6 +5,7 @@ set database $::env(GRADE_DB)
 set parasitics $::env(GRADE_PARASITICS)
 set clock [expr {[info exists ::env(GRADE_CLOCK)] ? $::env(GRADE_CLOCK) : "propagated"}]
 set path_report [expr {[info exists ::env(GRADE_PATHS)] ? $::env(GRADE_PATHS) : ""}]
+set slack_limit [expr {[info exists ::env(GRADE_SLACK_MAX)] ? $::env(GRADE_SLACK_MAX) : 0.0}]
 puts "grade_timing: $database at grade $grade ($func_sdc), $clock clock, parasitics $parasitics"
 if {![file exists $database]} {
   puts "grade_timing: FAIL $database is missing"
@@ -36,7 +37,7 @@ switch $parasitics {
   }
 }
 
-# Sort each failing endpoint into a class by what it is and where its worst path starts
+# Sort each endpoint below the slack limit (0 ns, the failing ones, by default) into a class by what it is and where its worst path starts
 proc endpoint_class {path} {
   set pin [get_property $path endpoint]
   set start [get_full_name [get_property $path startpoint]]
@@ -59,7 +60,7 @@ proc endpoint_class {path} {
 
 set scene [sta::find_scene func_slow]
 set ends [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
-  -unique_paths_to_endpoint -slack_max 0.0]
+  -unique_paths_to_endpoint -slack_max $slack_limit]
 set classes [dict create]
 foreach path $ends {
   set slack [get_property $path slack]
@@ -74,14 +75,14 @@ foreach path $ends {
   }
   dict set classes $class [list [incr count] [expr {$total + $slack}] $worst $worst_ends]
 }
-set failing [llength $ends]
+set listed [llength $ends]
 
 # Report the scene's figures and each class
 set wns [expr {[sta::worst_slack_scene $scene max] * 1e9}]
 set tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
 set hold [expr {[sta::worst_slack_scene [sta::find_scene func_fast] min] * 1e9}]
-puts [format "grade_timing: func_slow setup WNS %.3f ns, TNS %.1f ns, %d failing endpoints; func_fast hold WNS %.3f ns" \
-  $wns $tns $failing $hold]
+puts [format "grade_timing: func_slow setup WNS %.3f ns, TNS %.1f ns, %d endpoints below %.3f ns; func_fast hold WNS %.3f ns" \
+  $wns $tns $listed $slack_limit $hold]
 puts [format "grade_timing: %-22s %9s %9s %9s  %s" class endpoints "TNS ns" "worst ns" "worst endpoint"]
 foreach class [lsort [dict keys $classes]] {
   lassign [dict get $classes $class] count total worst worst_ends
