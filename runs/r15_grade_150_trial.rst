@@ -44,17 +44,28 @@ Results
      - +0.065
      - no overflow (Metal2 62%, Metal3 61%)
 
-The former failing classes at the cts stage (slow corner, placement
-estimate):
+The former failing classes at the cts stage, slow corner with placement
+parasitics, as ``scripts/grade_timing.tcl`` prints them with
+``GRADE_SLACK_MAX=0.6``. r15's own databases were not kept, so the script
+was run on the cts database of run r20, which rebuilt commit c2b3c79 at the
+same grade from the same RTL, with flow settings that differ only in how the
+grade and the build folder are chosen, and left its cts stage at the same
++0.091 ns setup and +0.090 ns hold:
 
 .. code-block:: text
 
-   ends: averager      648 pins, worst 0.140 ns at u_averager.updated_word[16]_reg/D from u_averager.stage3_forward[5]_reg/Q
-   ends: gate_enable    28 pins, worst 0.091 ns at clock_u_generator_u_pipeline_gate_u_cell_copy_0/GATE from u_generator.ties_left[4]_reg/Q
-   ends: rpt_tdata      64 pins, worst 0.099 ns at u_reporter.m_rpt_tdata[12]_reg/D from m_rpt_tready
-   ends: cfg_tready      1 pins, worst 0.296 ns at u_parser.s_cfg_tready_reg/D from u_stall.residual_flag_reg/Q
-   ends: remaining_c    64 pins, worst 0.317 ns at u_generator.remaining_c[47]_reg/D from u_generator.visit[1]_reg/Q
-   ends: dwell_phase   256 pins, worst 0.552 ns at u_dwell.g_lane[1].u_lane.g_slot[0].slot_phase_low[13]_reg/D from u_dwell.g_lane[1].u_lane.mix_select[1]_reg/Q
+   grade_timing: func_slow setup WNS 0.091 ns, TNS 0.0 ns, 641 endpoints below 0.600 ns; func_fast hold WNS 0.079 ns
+   grade_timing: class                  endpoints    TNS ns  worst ns  worst endpoint
+   grade_timing: averager                     264    101.77     0.140  u_averager.updated_word[16]_reg/D from u_averager.stage3_forward[5]_reg/Q
+   grade_timing: clock_gate_enable             29      8.18     0.091  clock_u_generator_u_pipeline_gate_u_cell_copy_0/GATE from u_generator.ties_left[4]_reg/Q
+   grade_timing: input_port                    68     29.40     0.099  u_reporter.m_rpt_tdata[12]_reg/D from m_rpt_tready
+   grade_timing: u_dwell                      102     44.73     0.292  u_dwell.entry[2]_reg/D from u_generator.u_list.u_macro/A_DOUT[2]
+   grade_timing: u_generator                  176     81.60     0.284  u_generator.data_frequency[1]_reg/D from u_parser.u_table.u_macro/A_DOUT[1]
+   grade_timing: u_parser                       2      0.74     0.296  u_parser.s_cfg_tready_reg/D from u_stall.residual_flag_reg/Q
+
+The "TNS ns" column sums the listed endpoints' positive slack here, since
+none fails. The hold figure is the script's own, from placement parasitics,
+beside the stage report's +0.090 ns.
 
 The averager now starts its worst path at one of the eight select copies
 (``stage3_forward[5]``), and the new update leaves it at +0.140 ns. The
