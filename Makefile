@@ -96,15 +96,30 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 	@cat $(BUILD)/reports/route_repaired_slack.txt
 
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$@,$< flow/eco.tcl flow/extract.tcl flow/checks.tcl $(COMMON))
+	$(call stamp,$@,$< flow/eco.tcl flow/extract.tcl flow/checks.tcl scripts/eco_met.awk $(COMMON))
 
-# Repair the routed design in two rounds, the second from the first round's extraction
+# Repair the routed design in two rounds, each from the previous round's extraction, and in up to three more
+# while the extracted design misses setup or hold
+ECO_ROUNDS := 5
+
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	$(call run,eco_1,env ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD)/reports/eco_1_extracted_slack.txt $(BUILD)/reports/eco_1_slack.txt
 	$(call run,eco_2,env ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD)/reports/eco_2_slack.txt
-	cp $(BUILD)/eco_2.odb $@
+	@last=2; \
+	while true; do \
+	  status=0; awk -f scripts/eco_met.awk $(BUILD)/reports/eco_$${last}_slack.txt || status=$$?; \
+	  [ $$status -le 1 ] || exit 1; \
+	  [ $$status -eq 1 ] && [ $$last -lt $(ECO_ROUNDS) ] || break; \
+	  last=$$((last + 1)); \
+	  echo "== eco_$$last"; \
+	  /usr/bin/time -o $(LOGS)/eco_$$last.time -f "eco_$$last %e s %M kB" env ECO_ROUND=$$last \
+	    $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$last.log 2>&1 || { tail -30 $(LOGS)/eco_$$last.log; exit 1; }; \
+	  cat $(LOGS)/eco_$$last.time $(BUILD)/reports/eco_$${last}_slack.txt; \
+	done; \
+	echo "eco: round $$last is the last"; \
+	cp $(BUILD)/eco_$$last.odb $@
 
 $(STAMPS)/finish.hash: $(BUILD)/eco.odb FORCE
 	$(call stamp,$@,$< flow/finish.tcl flow/checks.tcl flow/settings.tcl flow/open.tcl)

@@ -2,10 +2,10 @@
 
 source flow/open.tcl
 
-# Start the first round from the routed database and the second from the first round's, because nets that
-# repair changes are estimated from placement and move again once routed
+# Start the first round from the routed database and each later round from the round before, because nets
+# that repair changes are estimated from placement and move again once routed
 set eco_round $::env(ECO_ROUND)
-set start [dict get {1 route 2 eco_1} $eco_round]
+set start [expr {$eco_round == 1 ? "route" : "eco_[expr {$eco_round - 1}]"}]
 set stage eco_$eco_round
 read_db $build_dir/$start.odb
 set ::clock_tree_built 1
@@ -169,7 +169,10 @@ if {[llength $buffered]} {
 # No buffer removal on the routed block: removing a buffer joins two routed nets, and the resizer then builds
 # the joined net from the global routes, which stopped r11b's first round with RSZ-0074 on the stall's fanout
 # net24321 (its driver and one load share a routing cell). Sizing, pin swaps and cloning remain.
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal
+# From the third round on, aim 0.15 ns high, because in r22's second round the rerouted nets lost 0.143 ns
+# against their placement estimates
+set setup_margin [expr {$eco_round < 3 ? 0.05 : 0.15}]
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 set after [net_pins]
