@@ -10,7 +10,9 @@ V4 came from a review of release 1.1, which read every unit of the RTL
 against the interface and the specification and found three port-visible
 statements that the RTL does not bear out. The documents were corrected and
 no RTL change followed from them. The rows of V1 to V4 say what was run and what no
-bench run checks.
+bench run checks. V5 and W1 to W5 came from a reading of release 2.0. V5 is
+an RTL fault of the parser, and W1 to W5 are faults of the flow and of the
+records.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +218,72 @@ bench run checks.
        24-carrier walk ``s_cfg_tready`` alternated for 10,000 cycles after
        the held word, and after one more word stayed low for the rest of the
        hold.
+   * - V5
+     - With ``m_rpt_tready`` high in one cycle of 35 and a threshold report
+       for every bin, a one-word malformed packet is followed by a mask map
+       for group 0. The mask map's ``tlast`` word is accepted 175 edges
+       before bin 24, but bin 24 still gets the old mask class. The parser
+       consumed no buffered word while an error report waited for the
+       report stream, so every packet behind a malformed one took effect
+       only once the report had left. An ``avg_shift`` setting behind a
+       malformed packet between spectra missed the next bin 0 in the same
+       way.
+     - high
+     - Two packet error reports wait in registers of their own, each with
+       its code and header, while the parser goes on applying the packets
+       behind them. A third malformed packet waits at the buffer head, and
+       ``s_cfg_tready`` is low while two reports wait, so no later
+       packet's ``tlast`` word is accepted behind it. An assertion in the
+       parser checks that no word is taken while two reports wait.
+     - bench run ``error_backlog``, which fails on the RTL before the fix
+   * - W1
+     - ``make GRADE=140`` built a 140 MHz layout in ``build/pimd_140``, but
+       both sign-off configurations, ``scripts/signoff.sh`` and the
+       floorplan check read ``build/pimd``. On a fresh clone ``make signoff
+       GRADE=140`` failed for missing files, and beside a default build both
+       verdicts judged the 150 MHz layout.
+     - medium
+     - The variant is removed. The flow builds one layout at the 150 MHz
+       grade, which both configurations sign off.
+     - the ``Makefile`` and ``flow/settings.tcl`` name one build folder and
+       one grade
+   * - W2
+     - The README and commit 48e5267 said that the averager's new update was
+       proved equal to the old one for all 2^68 inputs and that an
+       induction proved the unit, but no committed file held either proof.
+     - medium
+     - The update's miter is a proof in ``tests/proofs/``, run by ``make
+       proofs``, with a bad input in ``tests/cases/proofs/`` that ``make
+       proofs-test`` shows failing (see the README's proof table).
+     - ``make proof-averager_update``
+   * - W3
+     - Release 2.0 was marked on commit 756afa2, whose ``runs/signoff.csv``
+       held r13's figures and no row of the 150 MHz configuration. A
+       release run from a clean checkout of that commit failed its record
+       check.
+     - medium
+     - Release 2.0 is commit c2b3c79, which holds r16's record. Run r20
+       rebuilt that commit from a fresh clone, repeated r16's figures, and
+       ran both release runs there against the committed record. The
+       README states the rule that a release's commit holds the record
+       that its release runs compare against, and that its ``make
+       signoff`` runs at that one commit.
+     - run r20
+   * - W4
+     - The functional budget of ``scan_en``, ``scan_in`` and ``scan_out``
+       is 40% of the period, 2.856 ns at 140 MHz and 2.664 ns at 150 MHz,
+       but the README, the specification, the integration notes and r14
+       said that every port budget was the same in nanoseconds at both
+       grades. A chip at 140 MHz that followed them would keep 2.664 ns on
+       the scan ports.
+     - low
+     - Each of them now names the scan ports as the exception, and the
+       integration notes give a 140 MHz chip the 2.856 ns budget.
+     - reading the four documents against ``flow/constraints/func.sdc``
+   * - W5
+     - The per-class lines of r15's record came from no committed script.
+       ``scripts/grade_timing.tcl`` printed only failing endpoints.
+     - low
+     - ``scripts/grade_timing.tcl`` takes a slack limit
+       (``GRADE_SLACK_MAX``), and r15's record quotes what it prints.
+     - run r15's record
