@@ -99,7 +99,7 @@ $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,$@,$< flow/eco.tcl flow/extract.tcl flow/checks.tcl scripts/eco_met.awk $(COMMON))
 
 # Repair the routed design in two rounds, each from the previous round's extraction, and in up to three more
-# while the extracted design misses setup or hold
+# while the extracted design misses setup or hold or has a slew or capacitance violation
 ECO_ROUNDS := 5
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
@@ -109,7 +109,9 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	@cat $(BUILD)/reports/eco_2_slack.txt
 	@last=2; \
 	while true; do \
-	  status=0; awk -f scripts/eco_met.awk $(BUILD)/reports/eco_$${last}_slack.txt || status=$$?; \
+	  status=0; \
+	  awk -f scripts/eco_met.awk $(BUILD)/reports/eco_$${last}_slack.txt $(BUILD)/reports/eco_$${last}_electrical.txt || \
+	    status=$$?; \
 	  [ $$status -le 1 ] || exit 1; \
 	  [ $$status -eq 1 ] && [ $$last -lt $(ECO_ROUNDS) ] || break; \
 	  last=$$((last + 1)); \

@@ -126,6 +126,44 @@ if {$upsized} {
 }
 repair_design -slew_margin 15 -cap_margin 15
 
+# Upsize each buffer that still drives a slew violation, because repair_design leaves such a net as it is
+# (r24: a sg13g2_buf_1 that the first round added for the scan enable's fanout drives a clock-gate copy 218 um
+# away at 1.08 ns, against 1 ns)
+set slew_upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_buf_8 sg13g2_buf_16}
+tee -variable slew_violators {report_check_types -max_slew -violators}
+set slew_drivers {}
+foreach {match pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} \
+  $slew_violators] {
+  set inst_name [string map {[ \\[ ] \\]} [file dirname $pin_name]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set pin [$inst findITerm [file tail $pin_name]]] eq "NULL"} {
+    puts "eco: slew violator $pin_name not found"
+    continue
+  }
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [lsearch -exact $slew_drivers [$driver getInst]] < 0} {
+    lappend slew_drivers [$driver getInst]
+  }
+}
+foreach inst $slew_drivers {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $slew_upsize $master]} {
+    set bigger [dict get $slew_upsize $master]
+    puts "eco: slew driver [$inst getName], $master to $bigger"
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+  } else {
+    puts "eco: slew driver [$inst getName] is $master, left as it is"
+  }
+}
+if {[llength $slew_drivers]} {
+  estimate_parasitics -placement
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_slow $eco_dir/pimd_${start}_slow.spef
+    read_spef -corner ${mode}_fast $eco_dir/pimd_${start}_fast.spef
+  }
+}
+
 # Buffer each SRAM output that still drives more than its Liberty limit, at the macro's pin, because repair
 # leaves nets from macros alone
 set output_buffer sg13g2_buf_4
