@@ -159,3 +159,27 @@ given at the 150 MHz grade's 6.66 ns unless the row says otherwise.
      - 0
      - 0 markers
      - 841,900
+   * - `r20 <r20_release_2_0.rst>`_
+     - make signoff and release runs at commit c2b3c79, release 2.0 rebuilt
+     - +0.018 (6.66 ns), +0.498 (7.14 ns)
+     - 0.000
+     - +0.058
+     - 0
+     - 0 markers
+     - 841,900
+   * - `r22 <r22_parser_errors.rst>`_
+     - the parser's error registers, to the ECO's second round (stopped in sign-off)
+     - -0.089 (flow's extraction)
+     - -0.240
+     - +0.051
+     - 0
+     - 0 router markers
+     - 846,140
+   * - `r24 <r24_eco_rounds.rst>`_
+     - r22's stages with a third ECO round; sign-off failed on slew (9 scan enable pins)
+     - +0.021 (flow's extraction)
+     - 0.000
+     - +0.051
+     - 0
+     - 0 markers
+     - 846,140

@@ -3,7 +3,9 @@
 source flow/settings.tcl
 set start_file [expr {[info exists ::env(UTIL_START)] ? $::env(UTIL_START) : "$build_dir/floorplan.odb"}]
 set stages {place cts route final}
-set start_tolerance 0.002
+# The outline is fixed at RTL freeze, so later RTL changes move the start's utilization. Allow half a point
+# (0.5337 after the parser's error registers), as the floorplan check does.
+set start_tolerance 0.005
 set failures 0
 
 # Add up cell and macro area over the core, without fill, tie or antenna cells where asked
