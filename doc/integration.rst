@@ -77,20 +77,20 @@ from that grade:
      - left for the chip, to the block's stripes
      - run
    * - ``VDD``
-     - 0.771 mV
-     - 0.827 mV
-     - 0.069%
-     - 35.17 mV (2.93%)
-     - r16
-   * - ``VSS``
      - 0.564 mV
      - 0.605 mV
      - 0.050%
      - 35.39 mV (2.95%)
      - r16
+   * - ``VSS``
+     - 0.771 mV
+     - 0.827 mV
+     - 0.069%
+     - 35.17 mV (2.93%)
+     - r16
 
 Your grid therefore must keep the drop from the supply to every one of the
-block's stripes within 35.17 mV on ``VDD`` and 35.39 mV on ``VSS``.
+block's stripes within 35.39 mV on ``VDD`` and 35.17 mV on ``VSS``.
 
 Power
 -----

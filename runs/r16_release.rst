@@ -111,7 +111,8 @@ configurations to ``runs/signoff.csv`` (rows ``pimd`` and ``pimd_150``).
      - 47.483, 10.50 mW
      - 47.46, 10.68 mW
      - 50.88, 11.45 mW
-   * - IR drop VDD, VSS
+   * - IR drop VSS, VDD (the items ``drop/VSS`` and ``drop/VDD``; r13's
+       pair in the same order as the others, not read again)
      - 0.753, 0.551 mV
      - 0.771, 0.564 mV
      - 0.827, 0.605 mV
