@@ -7,7 +7,7 @@ Slack is in ns at the slow corner in functional mode, with 5% derates and
 the worst hold slack at the fast corner. Area is the standard-cell area after
 synthesis as OpenROAD counts it from the cell outlines, without the
 330,031 um2 of the four macros. ``runs/signoff.csv`` holds the main figures
-of r16 at both grades, written by ``signoff run signoff/pimd.toml --record``
+of r25 at both grades, written by ``signoff run signoff/pimd.toml --record``
 and ``signoff run signoff/pimd_150.toml --record`` in ``make signoff``, which
 the ``record`` check of later runs compares against. From r14 on, slack is
 given at the 150 MHz grade's 6.66 ns unless the row says otherwise.
@@ -180,6 +180,14 @@ given at the 150 MHz grade's 6.66 ns unless the row says otherwise.
      - +0.021 (flow's extraction)
      - 0.000
      - +0.051
+     - 0
+     - 0 markers
+     - 846,140
+   * - `r25 <r25_parser_layout.rst>`_
+     - make signoff with the parser's error registers, three ECO rounds
+     - +0.062 (6.66 ns), +0.542 (7.14 ns)
+     - 0.000
+     - +0.053
      - 0
      - 0 markers
      - 846,140
