@@ -12,14 +12,14 @@ what you need to place, supply, clock and time the block. The ports and their
 behaviour are specified in the interface document, which you should read
 alongside.
 
-The block is signed off at both grades. Run r16 gave ``SIGNOFF PASS`` with
+The block is signed off at both grades. Run r25 gave ``SIGNOFF PASS`` with
 ``signoff/pimd.toml`` at 7.14 ns and with ``signoff/pimd_150.toml`` at
 6.66 ns, both on the one layout that the flow built at the 150 MHz grade,
 and every check of the project's scripts in ``make signoff`` passed. That run
-was one ``make signoff`` from a fresh clone into an empty build folder. Its
-flow stages ran at commit 29a4b13 and its sign-off at commit 756afa2, and the
-two commits between change only documents and the pending list. Every figure
-below names the run that produced it, and all of them come from r16. Where a
+was built in a fresh clone whose build folder started empty, with its flow
+stages up to routing at commit 67bbe96 and its ECO, views and sign-off at
+commit d3ff526 (see the run's record). Every figure below names the run
+that produced it, and all of them come from r25. Where a
 figure depends on the grade, it is given for both grades or its grade is
 named. The project's scripts take the default grade's constraints
 (``flow/constraints/func_150.sdc``). The views were written by the ``views``
@@ -77,27 +77,27 @@ from that grade:
      - left for the chip, to the block's stripes
      - run
    * - ``VDD``
-     - 0.564 mV
-     - 0.605 mV
-     - 0.050%
-     - 35.39 mV (2.95%)
-     - r16
+     - 0.582 mV
+     - 0.624 mV
+     - 0.052%
+     - 35.38 mV (2.95%)
+     - r25
    * - ``VSS``
-     - 0.771 mV
-     - 0.827 mV
-     - 0.069%
-     - 35.17 mV (2.93%)
-     - r16
+     - 0.516 mV
+     - 0.553 mV
+     - 0.046%
+     - 35.45 mV (2.95%)
+     - r25
 
 Your grid therefore must keep the drop from the supply to every one of the
-block's stripes within 35.39 mV on ``VDD`` and 35.17 mV on ``VSS``.
+block's stripes within 35.38 mV on ``VDD`` and 35.45 mV on ``VSS``.
 
 Power
 -----
 
 On the testbench's sustained workload (typical corner, 1.2 V and 25 C,
-functional mode), the block draws 47.460 mW at 7.14 ns and 50.879 mW at
-6.66 ns (r16). The same workload runs at both periods, and its power rises
+functional mode), the block draws 47.838 mW at 7.14 ns and 51.285 mW at
+6.66 ns (r25). The same workload runs at both periods, and its power rises
 with the clock rate. Glitch power is left out, because the activity comes
 from a simulation without cell delays.
 
@@ -105,30 +105,30 @@ from a simulation without cell delays.
    :header-rows: 1
 
    * - part
-     - power at 7.14 ns (mW, r16)
-     - power at 6.66 ns (mW, r16)
+     - power at 7.14 ns (mW, r25)
+     - power at 6.66 ns (mW, r25)
    * - clock network
-     - 10.68
-     - 11.45
+     - 11.04
+     - 11.83
    * - flip-flops
-     - 19.63
-     - 21.04
+     - 19.58
+     - 21.00
    * - combinational logic
-     - 9.39
-     - 10.07
+     - 9.46
+     - 10.14
    * - SRAM macros
      - 7.76
      - 8.32
    * - total
-     - 47.46 (internal 33.87, switching 13.57, leakage 0.01)
-     - 50.88 (internal 36.32, switching 14.55, leakage 0.01)
+     - 47.84 (internal 34.10, switching 13.72, leakage 0.01)
+     - 51.29 (internal 36.56, switching 14.71, leakage 0.01)
 
 Clock
 -----
 
 ``clk`` enters at the middle of the south edge and drives the block's own
-tree of 3,517 clock cells (r16). The tree contains 483 clock gates
-(``sg13g2_slgcp_1``), which are the 208 gates of the RTL and 275 copies of
+tree of 3,641 clock cells (r25). The tree contains 512 clock gates
+(``sg13g2_slgcp_1``), which are the 210 gates of the RTL and 302 copies of
 them placed at the groups of sinks that they drive. Port budgets are
 counted from the mean clock arrival at the block's registers, so you should
 treat ``clk`` as a sink whose insertion delay is that mean and balance your
@@ -142,25 +142,25 @@ registers that talk to the block against it.
      - fast (1.32 V, -40 C)
      - run, source
    * - mean arrival at the registers
-     - 1.818 ns
-     - 0.768 ns
-     - r16, sign-off command
+     - 1.899 ns
+     - 0.799 ns
+     - r25, sign-off command
    * - insertion, earliest to latest sink
-     - 1.736 to 2.076 ns
-     - 0.732 to 0.845 ns
-     - r16, ``scripts/clock_skew.tcl``
+     - 1.831 to 2.160 ns
+     - 0.752 to 0.890 ns
+     - r25, ``scripts/clock_skew.tcl``
    * - skew over all sinks, SRAMs included (limit 0.6 ns)
-     - 0.340 ns
-     - 0.112 ns
-     - r16, ``scripts/clock_skew.tcl``
+     - 0.328 ns
+     - 0.138 ns
+     - r25, ``scripts/clock_skew.tcl``
    * - skew over the port registers (limit 0.5 ns)
-     - 0.178 ns
-     - 0.051 ns
-     - r16, sign-off command
+     - 0.147 ns
+     - 0.061 ns
+     - r25, sign-off command
    * - clock tree path in the timing model, min to max
-     - 1.623 to 1.947 ns
-     - 0.687 to 0.794 ns
-     - r16, ``pimd_<corner>.lib``
+     - 1.714 to 2.027 ns
+     - 0.706 to 0.837 ns
+     - r25, ``pimd_<corner>.lib``
 
 The tree is built by the flow's own tree stage. Each leaf buffer drives at
 most 8 sinks within 60 um, and each clock gate, or a copy of it, is placed at
@@ -168,7 +168,7 @@ its group of sinks together with a driver. The buffers are sized by their
 load and arrival. A last pass on the sinks' arrivals then moves a leaf or its
 driver by one size, and the kit's delay cells serve as the weakest sizes. The
 ECO adds no clock buffer and only upsizes the leaves whose sinks see a high
-slew. In r16 the skew over all sinks and the skew over the port registers
+slew. In r25 the skew over all sinks and the skew over the port registers
 both met their limits. The clock figures do not depend on the grade, and the
 sign-off command gave the same ones at 7.14 ns and at 6.66 ns.
 
@@ -231,10 +231,10 @@ Most inputs go straight into a register. These do not:
 
 The port timing table below shows the longer setup that these inputs need.
 Of the two east inputs, ``m_rpt_tready`` is the closer to its budget. It
-leaves 0.270 ns of setup slack at the slow corner at 6.66 ns, and 0.750 ns at
-7.14 ns, against its 3.2 ns budget (r16, sign-off command). The stall path
-report times the same path with the SPEF of the views and finds 0.296 ns and
-0.776 ns.
+leaves 0.244 ns of setup slack at the slow corner at 6.66 ns, and 0.724 ns at
+7.14 ns, against its 3.2 ns budget (r25, sign-off command). The stall path
+report times the same path with the SPEF of the views and finds 0.218 ns and
+0.698 ns.
 
 The table below gives the block's side of each interface at the block's pins,
 relative to the clock edge at ``clk``, with 5% derates and without
@@ -243,7 +243,7 @@ stable, and a negative one means that the data may arrive after the edge. A
 hold figure is how long after the edge the data must stay. The output
 figures are the latest and earliest arrival of a new value after the edge,
 with 20 fF on the pin. It is written from the flat timing of the block at
-6.66 ns by ``scripts/port_timing.tcl`` (r16). Every figure is counted from
+6.66 ns by ``scripts/port_timing.tcl`` (r25). Every figure is counted from
 the clock edge, so the table holds at both grades.
 
 .. include:: port_timing.rst
@@ -272,8 +272,8 @@ of its west streams, because after a reset of ``pimd`` alone the rest of a
 packet or spectrum begun before it would be taken as a new one (see the
 interface document, Reset). ``rst_n`` may come from an asynchronous
 source. Inside the block its path to the synchronizer is held to 3.5 ns
-without clock latency (recovery slack 3.12 ns at the slow corner at both
-grades, r16). Hold ``rst_n`` high during test.
+without clock latency (recovery slack 3.14 ns at the slow corner at both
+grades, r25). Hold ``rst_n`` high during test.
 
 Scan
 ----
@@ -291,15 +291,15 @@ the gates' test enable (``SCE``). Shift at 25 MHz with ``rst_n`` high.
      - length (flip-flops)
      - run
    * - 0 to 6
-     - 1,105 each
-     - r16
+     - 1,114 each
+     - r25
    * - 7
-     - 1,104
-     - r16
+     - 1,109
+     - r25
 
 The order of the flip-flops in each chain is that of the netlist
 ``pimd.v``. No scan DEF is written, and ``scripts/scan_shift.tcl`` traces
-the chains in the database. On r16, a pattern of 2,226 cycles was shifted
+the chains in the database. On r25, a pattern of 2,244 cycles was shifted
 through all eight chains in a simulation of the netlist (``make scan-sim``).
 
 SRAM settings
@@ -370,8 +370,8 @@ model's setup and hold figures at every input to flat timing at the same
 corner within 5 ps, and its clock-to-output figures within 40 ps at 20 fF.
 Clock-to-output needs the larger tolerance because the model gives each
 output the table of its driving cell, which leaves out the resistance of the
-wire to the pin under the load. On r16 the largest clock-to-output
-difference was 12.6 ps at the slow corner and 4.2 ps at the fast corner, with
+wire to the pin under the load. On r25 the largest clock-to-output
+difference was 14.8 ps at the slow corner and 5.0 ps at the fast corner, with
 the model early.
 
 Using the timing models
@@ -388,18 +388,18 @@ time its ports flat with ``pimd.v`` and the corner's SPEF instead:
 .. list-table::
    :header-rows: 1
 
-   * - what the model leaves out (r16, worst port)
+   * - what the model leaves out (r25, worst port)
      - slow
      - fast
    * - setup, on inputs (``m_rpt_tready``)
-     - 0.200 ns
-     - 0.080 ns
+     - 0.204 ns
+     - 0.081 ns
    * - hold, on inputs (``s_cfg_tvalid``)
-     - 0.127 ns
-     - 0.052 ns
+     - 0.137 ns
+     - 0.055 ns
    * - earliest output before the model's arc, for your hold checks
-     - 0.144 ns (``s_spec_tready``)
-     - 0.058 ns (``scan_out[1]``)
+     - 0.153 ns (``s_smp_tready``)
+     - 0.062 ns (``scan_out[0]``)
 
 The models cover the functional mode only, with ``scan_en`` at 0, so they
 have no arc on ``scan_en``. Time the shift mode from ``pimd_shift.sdc`` with
@@ -410,15 +410,15 @@ What was not checked on the block
 ---------------------------------
 
 * DRC ran with the kit's main and extra rules but not with its density rules
-  (r16), because the sign-off command does not run them. Fill was inserted
+  (r25), because the sign-off command does not run them. Fill was inserted
   by ``make finish``, but the block's metal density is not verified, so you
   should run the density rules on the chip with the block in place.
 * The insides of the SRAM macros were not checked by DRC or LVS. The
   sign-off command treats the kit's macros as black boxes and checks only
   their edges and that their layout matches the kit's own GDS.
 * Each loaded SRAM output drives one buffer placed under its pin. The largest
-  SRAM output load is 9.814 fF, at
-  ``u_dwell.u_integrators.u_macro/A_DOUT[38]``, against the 64 fF limit at
-  the slow corner (r16).
+  SRAM output load is 9.931 fF, at
+  ``u_dwell.u_integrators.u_macro/A_DOUT[2]``, against the 64 fF limit at
+  the slow corner (r25).
 * ``make views-check`` reads the abstract, not the GDS, for the layers used.
-  The sign-off command found no net above TopMetal1 in the layout (r16).
+  The sign-off command found no net above TopMetal1 in the layout (r25).

@@ -9,8 +9,9 @@ paths and of the two east ``tready`` inputs to their output stages, and the
 share of flip-flops behind clock gates that the stall closes, against the
 specification's limit of 85%.
 
-Every figure comes from the final database of r16, one ``make signoff``
-from a fresh clone, whose sign-off ran at commit 756afa2. The flow built that layout at the
+Every figure comes from the final database of r25, built in a fresh clone
+whose build folder started empty, with its ECO and sign-off at commit
+d3ff526. The flow built that layout at the
 150 MHz grade (6.66 ns), with the clock tree that it builds itself, and the
 same layout serves the 140 MHz grade. The paths were timed by
 ``scripts/stall_report.tcl`` and the share counted by
@@ -18,7 +19,7 @@ same layout serves the 140 MHz grade. The paths were timed by
 extracts from that database (the kit's rules scaled by 1.12 and 0.88), the
 functional constraints, propagated clocks and 5% derates. Both scripts take
 the default grade's constraints (``flow/constraints/func_150.sdc``). The
-summary lines and the share come from r16's ``make signoff``. The path
+summary lines and the share come from r25's ``make signoff``. The path
 listings come from a run of the same script with ``STALL_PATHS=1`` on that
 database. The figures at 7.14 ns come from one more run with
 ``PIMD_GRADE=140``, which reads ``flow/constraints/func.sdc`` and leaves the
@@ -52,7 +53,7 @@ From the flag registers the path is as short as the logic allows:
 The clock tree stage of the flow places copies of a clock gate at far groups
 of its sinks (named ``clock_<gate>_copy_N``). A copy's enable is the same net
 as its gate's, so the stall also reaches the ``GATE`` pin of every copy. In
-r16 the tree holds 483 clock gates, the 208 of the RTL and 275 copies.
+r25 the tree holds 512 clock gates, the 210 of the RTL and 302 copies.
 
 Every stage must freeze on the same edge. A stage that froze one edge later
 than its neighbour would take a word that the next stage does not, and the
@@ -87,44 +88,44 @@ are the same.
      - worst endpoint (slow)
    * - stall flags
      - clock-gate enables
-     - 483
-     - 0.828
-     - 4.393
-     - 1.308
-     - 4.873
-     - ``clock_u_parser_u_settings_gate_u_cell_copy_0``
+     - 512
+     - 0.429
+     - 4.285
+     - 0.909
+     - 4.765
+     - ``clock_u_generator_u_pipeline_gate_u_cell_copy_21``
    * - stall flags
      - register inputs
-     - 216
-     - 0.323
-     - 4.164
-     - 0.803
-     - 4.644
-     - ``u_parser.s_cfg_tready``
+     - 217
+     - 0.483
+     - 4.214
+     - 0.963
+     - 4.694
+     - ``u_averager.error_entry[49]``
    * - stall flags
      - SRAM enables
      - 4
-     - 1.821
-     - 4.731
-     - 2.301
-     - 5.211
+     - 1.527
+     - 4.638
+     - 2.007
+     - 5.118
      - ``u_parser.u_table``, ``A_MEN``
    * - ``m_res_tready``
      - output stage
      - 44
-     - 0.300
-     - 2.095
-     - 0.780
-     - 2.575
-     - ``u_averager.m_res_tdata[7]``
+     - 0.312
+     - 2.133
+     - 0.792
+     - 2.613
+     - ``u_averager.m_res_tdata[4]``
    * - ``m_rpt_tready``
      - output stage
      - 75
-     - 0.296
-     - 2.126
-     - 0.776
-     - 2.606
-     - ``u_reporter.m_rpt_tdata[12]``
+     - 0.218
+     - 2.084
+     - 0.698
+     - 2.564
+     - ``u_reporter.m_rpt_tdata[15]``
 
 .. list-table::
    :header-rows: 1
@@ -137,103 +138,104 @@ are the same.
      - worst endpoint (fast)
    * - stall flags
      - clock-gate enables
-     - 2.103
-     - 0.766
-     - ``u_dwell.g_lane[0].u_lane.u_sincos.u_gate``
+     - 1.947
+     - 0.683
+     - ``u_averager.u_stage6_gate``
    * - stall flags
      - register inputs
-     - 0.425
-     - 0.159
-     - ``u_dwell.g_lane[0].u_lane.g_slot[2].slot_phase_low[3]``, ``SCD``
+     - 0.325
+     - 0.106
+     - ``u_stall.residual_flag``, ``SCD``
    * - stall flags
      - SRAM enables
-     - 1.901
-     - 0.649
-     - ``u_dwell.u_integrators``, ``A_MEN``
+     - 2.179
+     - 0.741
+     - ``u_generator.u_list``, ``A_MEN``
    * - ``m_res_tready``
      - output stage
-     - 0.427
-     - 0.147
-     - ``u_averager.fifo_count[1]``
+     - 0.354
+     - 0.122
+     - ``u_averager.fifo_count[3]``
    * - ``m_rpt_tready``
      - output stage
-     - 0.443
+     - 0.402
      - 0.143
-     - ``u_reporter.fifo_count[1]``
+     - ``u_reporter.fifo_count[3]``
 
 Every path is met at both corners and at both grades. Each setup figure at
 7.14 ns is 0.480 ns above the one at 6.66 ns, the difference of the periods,
 and the worst endpoints are the same. At 6.66 ns the closest path is
 ``m_rpt_tready`` to the report output register at the slow corner, followed
-closely by ``m_res_tready`` to the residual output register. Of the stall
-paths, the one to the parser's ``s_cfg_tready`` register comes closest. The
-script's summary lines for the slow corner's setup at 6.66 ns were:
+by ``m_res_tready`` to the residual output register. Of the stall paths, the
+one to a copy of the generator's pipeline gate comes closest. The script's
+summary lines for the slow corner's setup at 6.66 ns were:
 
 .. code-block:: text
 
-   stall_report: ok   slow setup stall flags              register inputs        216 endpoints, worst   0.323 ns at u_parser.s_cfg_tready_reg/D
-   stall_report: ok   slow setup stall flags              clock-gate enables     483 endpoints, worst   0.828 ns at clock_u_parser_u_settings_gate_u_cell_copy_0/GATE
-   stall_report: ok   slow setup stall flags              SRAM inputs              4 endpoints, worst   1.821 ns at u_parser.u_table.u_macro/A_MEN
-   stall_report: ok   slow setup m_res_tready             register inputs         44 endpoints, worst   0.300 ns at u_averager.m_res_tdata[7]_reg/D
-   stall_report: ok   slow setup m_rpt_tready             register inputs         75 endpoints, worst   0.296 ns at u_reporter.m_rpt_tdata[12]_reg/D
+   stall_report: ok   slow setup stall flags              clock-gate enables     512 endpoints, worst   0.429 ns at clock_u_generator_u_pipeline_gate_u_cell_copy_21/GATE
+   stall_report: ok   slow setup stall flags              register inputs        217 endpoints, worst   0.483 ns at u_averager.error_entry[49]_reg/D
+   stall_report: ok   slow setup stall flags              SRAM inputs              4 endpoints, worst   1.527 ns at u_parser.u_table.u_macro/A_MEN
+   stall_report: ok   slow setup m_res_tready             register inputs         44 endpoints, worst   0.312 ns at u_averager.m_res_tdata[4]_reg/D
+   stall_report: ok   slow setup m_rpt_tready             register inputs         75 endpoints, worst   0.218 ns at u_reporter.m_rpt_tdata[15]_reg/D
    stall_report: PASSED
 
 At 6.66 ns the worst stall path runs from ``u_stall.residual_flag_reg``
-through the OR gate, the stall's buffer tree and the parser's buffer bound
-to its ``s_cfg_tready`` register:
+through the OR gate, a chain of five placer buffers, the gate's enable logic
+and the repair buffers of its fanout to a copy of the generator's pipeline
+gate:
 
 .. code-block:: text
 
    Startpoint: u_stall.residual_flag_reg
-   Endpoint: u_parser.s_cfg_tready_reg
+   Endpoint: clock_u_generator_u_pipeline_gate_u_cell_copy_21
    Corner: func_slow
-      1.80    1.80   clock network delay (propagated)
-      0.38    2.18 v u_stall.residual_flag_reg/Q (sg13g2_sdfrbpq_1)
-      0.51    2.69 v _96915_/X (sg13g2_or2_2)
-      0.36    3.05 v place21943/X (sg13g2_buf_4)
-      0.54    3.59 v fanout24306/X (sg13g2_buf_2)
+      2.14    2.14   clock network delay (propagated)
+      0.42    2.56 ^ u_stall.residual_flag_reg/Q (sg13g2_sdfrbpq_1)
+      0.49    3.05 ^ _96646_/X (sg13g2_or2_2)
+      0.61    3.67 ^ place23023/X (sg13g2_buf_2)
       ...
-      0.13    7.42 ^ _95150_/Y (sg13g2_nor2_1)
-      0.00    7.42 ^ u_parser.s_cfg_tready_reg/D (sg13g2_sdfrbpq_1)
-      1.57    8.23   clock network delay (propagated)
-     -0.20    8.03   clock uncertainty
-      0.05    8.09   clock reconvergence pessimism
-     -0.34    7.74   library setup time
-              0.32   slack (MET)
+      0.25    7.07 v load_slew25776/X (sg13g2_buf_4)
+      0.01    7.09 v clock_u_generator_u_pipeline_gate_u_cell_copy_21/GATE (sg13g2_slgcp_1)
+      1.21    7.87   clock network delay (propagated)
+     -0.20    7.67   clock uncertainty
+      0.05    7.72   clock reconvergence pessimism
+     -0.20    7.52   library setup time
+              0.43   slack (MET)
 
-The worst path to a clock gate ends at a copy of the parser's settings gate.
-Its capture clock arrives at 1.10 ns and the flag's at 1.80 ns, because the
-clock gates and their copies sit nearer the root of the tree than the
-registers, which takes 0.70 ns from this path. The flags stand at the east
+The gate copy's clock arrives at 1.21 ns and the flag's at 2.14 ns, because
+the clock gates and their copies sit nearer the root of the tree than the
+registers, which takes 0.93 ns from this path. The flags stand at the east
 edge, next to the FIFOs that set them.
 
-The worst ready path takes ``m_rpt_tready`` through its input buffer, four
-gates and three placer buffers to the report output register:
+The worst ready path takes ``m_rpt_tready`` through a hold buffer, its input
+buffer, a NOR gate, four placer buffers and two gates to the report output
+register:
 
 .. code-block:: text
 
    Startpoint: m_rpt_tready (input port clocked by clk)
-   Endpoint: u_reporter.m_rpt_tdata[12]_reg
+   Endpoint: u_reporter.m_rpt_tdata[15]_reg
    Corner: func_slow
-      1.89    1.89   clock network delay (propagated)
-      3.20    5.09 ^ input external delay
-      0.32    5.41 ^ input22866/X (sg13g2_buf_1)
-      0.21    5.63 v _95722_/Y (sg13g2_nor2_2)
+      2.03    2.03   clock network delay (propagated)
+      3.20    5.23 v input external delay
+      0.09    5.32 v hold26821/X (sg13g2_buf_1)
+      0.27    5.60 v input25461/X (sg13g2_buf_1)
+      0.32    5.91 ^ _95453_/Y (sg13g2_nor2_2)
       ...
-      0.11    7.50 ^ _96613_/Y (sg13g2_nand2_1)
-      1.67    8.33   clock network delay (propagated)
-     -0.20    8.13   clock uncertainty
-      0.00    8.13   clock reconvergence pessimism
-     -0.33    7.80   library setup time
-              0.30   slack (MET)
+      0.11    7.63 ^ _96301_/Y (sg13g2_o21ai_1)
+      1.74    8.40   clock network delay (propagated)
+     -0.20    8.20   clock uncertainty
+      0.00    8.20   clock reconvergence pessimism
+     -0.35    7.85   library setup time
+              0.22   slack (MET)
 
 The hold paths are short at the fast corner but all positive. The worst
-runs from ``m_rpt_tready`` to the count of the report FIFO.
+runs from the report flag to the residual flag's scan input.
 
 Gated flip-flops
 ----------------
 
-``scripts/gated_share.tcl`` found the stall in the enable cone of all 483
+``scripts/gated_share.tcl`` found the stall in the enable cone of all 512
 clock gates, the copies included, and follows every flip-flop's clock back
 through the tree to its gate:
 
@@ -261,8 +263,8 @@ through the tree to its gate:
      - 1,170
      - 100.0%
    * - ``u_parser``
-     - 454
-     - 453
+     - 522
+     - 521
      - 99.8%
    * - ``u_reporter``
      - 587
@@ -277,8 +279,8 @@ through the tree to its gate:
      - 0
      - 0.0%
    * - whole block (limit 85%)
-     - 8,841
-     - 8,715
+     - 8,909
+     - 8,783
      - 98.6%
 
 The whole block is well above the limit. The 126 flip-flops outside the
@@ -297,9 +299,10 @@ What was not reported
 The west ``tready`` registers are loaded from the next cycle's stall, which is
 computed from the FIFO counts rather than from the flags, so those paths start
 at other registers and are not in this report. The flags still reach the
-parser's ready through its buffer bound, and that path is listed above.
+parser's ready through its buffer bound, and those paths are among the
+register inputs above.
 The paths from other registers are timed with every other path by the
 sign-off command, which met setup and hold at every corner in both modes on
-r16, at both grades. Its tightest setup path at the slow corner runs from
-``u_averager.stage3_forward[5]_reg`` to ``u_averager.newer_word[63]_reg``
-inside the averager, with 0.018 ns at 6.66 ns and 0.498 ns at 7.14 ns.
+r25, at both grades. Its tightest setup path at the slow corner runs from
+``u_averager.stage3_forward[7]_reg`` to ``u_averager.newer_word[30]_reg``
+inside the averager, with 0.062 ns at 6.66 ns and 0.542 ns at 7.14 ns.
