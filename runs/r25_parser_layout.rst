@@ -1,5 +1,5 @@
 r25: the parser's error registers, laid out and signed off at both grades
-========================================================================
+=========================================================================
 
 Tree: a fresh clone of the repository at commit 67bbe96 with an empty build
 folder, linked as ``build``, then ``make signoff``. Once r24 had shown the
