@@ -191,3 +191,11 @@ given at the 150 MHz grade's 6.66 ns unless the row says otherwise.
      - 0
      - 0 markers
      - 846,140
+   * - `r25 <r25_parser_layout.rst>`_ (release 2.1)
+     - release runs and make signoff again at commit d2b3347, every stage current
+     - +0.062 (6.66 ns), +0.542 (7.14 ns)
+     - 0.000
+     - +0.053
+     - 0
+     - 0 markers
+     - 846,140

@@ -153,8 +153,36 @@ The stall reaches every pipeline and clock-gate enable in the cycle after a
 flag is set, with 0.429 ns to spare at 6.66 ns on the slow corner (r20:
 0.323 ns to the register inputs, 0.828 ns to the gates).
 
-Not checked
+Release 2.1
 -----------
 
-No release run has compared against r25's record, and no ``make signoff``
-has run at a commit that holds it.
+Commit d2b3347 adds r25's record to ``runs/signoff.csv``. In r25's tree at
+that commit, ``signoff run signoff/pimd.toml --release -j 6`` and ``signoff
+run signoff/pimd_150.toml --release -j 6`` ran side by side, each with a
+folder of its own, against the committed record:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pimd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pimd_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Then ``make signoff`` ran in the same tree at d2b3347. Every stage was
+current, so only the sign-off stage ran:
+
+.. code-block:: text
+
+   SIGNOFF PASS pimd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pimd_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   scan_shift PASS
+   four_state PASS
+   gated_share PASS
+   clock_skew PASS
+   utilization PASS
+   stall_paths PASS
+   views PASS
+   signoff: every miss is listed
+
+``--record`` rewrote ``runs/signoff.csv`` unchanged, so release 2.1 is
+commit d2b3347.
