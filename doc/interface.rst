@@ -223,9 +223,10 @@ Two packet error reports can wait for the report stream while the packets
 behind them are applied. A third malformed packet waits in the parser's
 two-word input buffer until one of the two reports has left.
 
-``s_cfg_tready`` is low in reset and the memory clear, in stall cycles,
-while words wait in the parser's two-word input buffer, and while two packet
-error reports wait. Otherwise it is high, and words are taken back to back.
+``s_cfg_tready`` is low in reset and the memory clear, in stall cycles, and
+while two packet error reports wait. While a packet held by a walk is in the
+input buffer, it follows the rule under When settings take effect. Otherwise
+it is high, and words are taken back to back.
 
 Settings
 --------

@@ -234,9 +234,11 @@ these hold:
   4,096 cycles have passed since the table was first marked changed.
 
 Both counts start two cycles after the edge that accepts the packet's
-``tlast`` word, and stall cycles are not counted. A table packet whose
-``tlast`` word is accepted no more than 66 cycles after the previous one's,
-and no more than 4,098 cycles after the first one's, joins the walk.
+``tlast`` word, or, for a packet held by a walk, two cycles after the walk
+publishes its list. Stall cycles are not counted. A table packet whose
+``tlast`` word is accepted no more than 64 cycles after the previous one's
+counts start, and no more than 4,096 cycles after the first one's, joins the
+walk.
 
 The walk then runs its three passes with the window closed, writes the
 building half, and publishes it with its count. The generator then waits for
